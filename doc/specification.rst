@@ -1,0 +1,361 @@
+=====================================================
+Maizuru-RCAL Receive Reciprocity Tracker: Specification
+=====================================================
+
+1 Design
+========
+
+The receive reciprocity tracker (``rcal``) learns the gain, phase and delay of
+each of the 16 receive chains of one chain group relative to the group's
+reference chain (chain 0), from live uplink samples. The chip carries four
+identical trackers. Each is one flat block in ASAP7 with nine SRAM macros.
+
+A block is 256 snapshots of the 16 chains. It passes through five units in
+order, each on its own clock, as listed in the following table.
+
+========================  ===========  ================================================
+Unit                      Clock        Function
+========================  ===========  ================================================
+capture                   clk_half     assembles snapshots from the tap port, sums their
+                                       power and keeps or drops the block
+capture buffer            clk_ref      five 256x64 single-port SRAMs, one block
+correlation array         clk_ref      ``LANES`` complex MAC lanes, each accumulating its
+                                       share of 168 entries in a 64x64 register file
+power-iteration engine    clk_half     eight iterations of v = R v with renormalization
+estimator                 clk_quarter  gain, phase and fractional delay per chain,
+                                       smoothing, weight writes
+register ring node        clk_ring     configuration and status
+========================  ===========  ================================================
+
+The sizing parameter ``LANES`` lies in the RTL package (3 to 5). The chosen
+value and the cell count that decided it are given in the README.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. The SDC uses these names.
+
+===========  ===========  =============================================  ==========
+Clock        Mode         Source                                         Period
+===========  ===========  =============================================  ==========
+clk_ref      func         port ``clk_ref``                               1017.25 ps
+clk_half     func         half-rate clock gate output, edges 1 2 5       2034.5 ps
+clk_quarter  func         quarter-rate clock gate output, edges 1 2 9    4069.0 ps
+clk_ring     func, shift  port ``clk_ring``, asynchronous                10 ns
+clk_scan     shift        port ``clk_ref``                               10 ns
+===========  ===========  =============================================  ==========
+
+The divider is a two-bit phase counter on clk_ref. Its registered enables drive
+two integrated clock gates, so both divided clocks rise with clk_ref and are
+high for one clk_ref half period. The counter is cleared while clk_ref's
+domain is in reset, and both gate enables are then held on, so the divided
+clocks run at the clk_ref rate until the counter restarts in phase 0.
+
+Two registered clk_ref flags mark the phase. ``half_edge`` is high in every
+clk_ref cycle that ends on a clk_half rising edge, and ``quarter_edge`` in
+every cycle that ends on a clk_quarter rising edge. They leave the block as
+``tap_phase`` and ``wt_phase``.
+
+2.2 Hand-offs between clk_ref, clk_half and clk_quarter
+-------------------------------------------------------
+
+The three clocks are synchronous, and every path between them is timed in one
+analysis. A signal crosses between them only as a level, or as a pulse that is
+held for one full period of the slower clock and taken once on the faster side
+by qualifying it with ``half_edge`` or ``quarter_edge``. A one-cycle clk_ref
+pulse would be missed by clk_half on half the phases, and a one-cycle clk_half
+pulse would be seen twice by clk_ref. No synchronizer is used between these
+three clocks.
+
+2.3 Crossings with clk_ring
+---------------------------
+
+clk_ring is asynchronous to the core clocks. Three things cross.
+
+* Configuration, from clk_ring to clk_quarter, as a held transfer register
+  qualified by a two-stage synchronized request, with a synchronized
+  acknowledge back (four-phase handshake).
+* Status, from clk_quarter to clk_ring, as a held snapshot qualified by the
+  reverse four-phase handshake.
+* ``config_valid``, a clk_quarter level, synchronized into clk_ring.
+
+No other signal crosses between clk_ring and the core clocks.
+
+2.4 Resets
+----------
+
+``rst_n`` resets clk_ref, clk_half and clk_quarter. ``ring_rst_n`` resets
+clk_ring. Both are active low and enter each domain through a two-stage
+synchronizer of plain flip-flops, so both assertion and release are taken on
+a clock edge of the domain and are timed. Every functional flip-flop has a
+synchronous reset. The clk_half and clk_quarter synchronizers take the clk_ref
+synchronizer's output, so the divided domains leave reset only after the
+divider has restarted, and no divided-clock period out of reset is short.
+
+The minimum reset lengths are given in the following table. Each covers the
+synchronizer latency of every domain that the reset clears and one edge of the
+slowest of them, with margin.
+
+===========  =====================================  ================
+Reset        Clears                                 Minimum low time
+===========  =====================================  ================
+rst_n        clk_ref, clk_half, clk_quarter         32 clk_ref cycles (8 clk_quarter cycles, 32.6 ns)
+ring_rst_n   clk_ring                               4 clk_ring cycles (40 ns)
+===========  =====================================  ================
+
+A reset of one domain group alone has the following effect.
+
+* ``rst_n`` alone: capture, buffer, array, engine and estimator return to idle,
+  any block in flight is lost, and the smoothing state returns to gain 1,
+  phase 0 and delay 0. The core's configuration copy returns to its defaults
+  and ``config_valid`` clears. The ring side sees ``config_valid`` low and
+  sends the whole configuration again. Slot strobes are discarded until that
+  transfer has been loaded into the core, so the first block after a core
+  reset is always taken with the ring's configuration.
+* ``ring_rst_n`` alone: the ring registers return to their defaults, and the
+  node sends them to the core once the reset ends. A transfer in flight is
+  completed by the core side without harm, because the transfer register holds
+  its value until the acknowledge has been seen low.
+* Both together: as each alone. The ring side starts the transfer when its
+  reset ends, and the core loads it when the core's reset ends.
+
+No port accepts a transfer while the logic behind it is in reset. Tap beats
+and slot strobes are ignored, ``wt_valid`` and ``ring_out_valid`` are low, and
+ring flits that arrive are dropped.
+
+2.5 Modes
+---------
+
+The modes are given in the following table.
+
+======  ===============  =====================================================
+Mode    Case analysis    Behaviour
+======  ===============  =====================================================
+func    scan_en = 0      normal operation, clocks clk_ref, clk_half, clk_quarter, clk_ring
+shift   scan_en = 1      the divider counter holds, both divider gates and every
+                         macro clock gate are forced open through their test
+                         enable, so every core flip-flop shifts on clk_scan;
+                         the ring flip-flops shift on clk_ring
+======  ===============  =====================================================
+
+3 Function
+==========
+
+3.1 Samples and snapshots
+-------------------------
+
+A sample is a 10-bit signed I and a 10-bit signed Q. A snapshot holds one
+sample of each of the 16 chains, 320 bits, with chain c at bits
+[20c+19:20c], I in the lower ten bits. The capture buffer holds snapshot n of
+a block at address n of all five SRAMs, bits [64s+63:64s] in SRAM s.
+
+The complex product used throughout is
+(a + jb) conj(c + jd) = (ac + bd) + j(bc - ad).
+
+3.2 Capture
+-----------
+
+The tap port carries one beat per clk_half cycle while ``tap_valid`` is high,
+chains 4g to 4g+3 in beat g (``tap_grp`` = g), chain 4g+k at tap_iq
+[20k+19:20k]. Beats arrive in the order 0, 1, 2, 3, and cycles with
+``tap_valid`` low may come between them. A beat whose group is not the
+expected one is a beat error: the snapshot being assembled is discarded and
+``BEAT_ERRORS`` counts one. If the erring beat has group 0 it starts a new
+snapshot, otherwise assembly waits for the next group-0 beat. A snapshot is
+complete when its group-3 beat arrives.
+
+The capture is armed by a slot strobe. ``slot_strobe`` is sampled on clk_ref.
+Its rising edge (high after low, sampled) sets the arm flag only while all of
+the following hold, and is discarded otherwise: the capture is idle, the
+buffer is free, ``CONTROL.enable`` is set and the core holds a loaded
+configuration (``config_valid``). A strobe that stays high sets the flag once.
+The flag is a clk_ref level that is cleared when the capture takes it on a
+clk_half edge.
+
+Once armed, the capture skips ``CAPTURE_OFFSET`` complete snapshots and then
+writes the next 256 complete snapshots at addresses 0 to 255, while it sums
+I*I + Q*Q of all their samples into a 32-bit unsigned register. A snapshot
+whose group-3 beat arrives at least three clk_half cycles after the strobe's
+rising edge is counted. One whose group-3 beat arrives before the rising edge
+is not. Between these bounds either can happen.
+
+After the 256th snapshot the block is kept if the power sum is at least
+``THRESHOLD`` and no beat error occurred between arming and the 256th
+snapshot. A kept block marks the buffer full and counts in ``BLOCKS_KEPT``. A
+dropped block counts in ``BLOCKS_DROPPED`` and the capture waits for the next
+strobe. In both cases the sum is stored in ``LAST_POWER``.
+
+The snapshot write crosses from clk_half to the buffer's clk_ref through a
+write register loaded once per snapshot, so each SRAM word is written exactly
+once.
+
+3.3 Correlation array
+---------------------
+
+The array accumulates 168 complex entries per block, each 32-bit I and 32-bit
+Q in two's complement. Entries 0 to 135 are the upper triangle of the
+covariance, row by row,
+
+  e(i, j) = 16 i - i (i - 1) / 2 + (j - i),  for 0 <= i <= j <= 15,
+
+  R_ij = sum over n = 0..255 of x_i[n] conj(x_j[n]).
+
+Entries 136 + i and 152 + i hold the lag correlations of chain i against
+chain 0,
+
+  C-_i = sum over n = 1..255 of x_i[n-1] conj(x_0[n]),
+
+  C+_i = sum over n = 0..254 of x_i[n+1] conj(x_0[n]),
+
+so each holds exactly 255 products and nothing from another block or from
+reset. No sum can overflow 32 bits.
+
+Entry e lives in lane e mod ``LANES`` at word e div ``LANES`` of that lane's
+register file. The array reads the snapshots in pairs (2m, 2m+1) and keeps a
+window of three snapshots: 2m-1, 2m and 2m+1. In the first pair the oldest
+slot is zero. For each pair every lane walks its words in order, taking two
+consecutive products per entry, as given in the following table.
+
+================  ==============================  ==============================
+Entries           First product                   Second product
+================  ==============================  ==============================
+e(i, j)           x_i[2m] conj(x_j[2m])           x_i[2m+1] conj(x_j[2m+1])
+136 + i (C-)      x_i[2m-1] conj(x_0[2m])         x_i[2m] conj(x_0[2m+1])
+152 + i (C+)      x_i[2m] conj(x_0[2m-1])         x_i[2m+1] conj(x_0[2m])
+================  ==============================  ==============================
+
+The first product is added to the register file's read data, the second to
+the write register through a same-entry forward, and only the second sum is
+written. In the first pair the read data is ignored, so no clearing pass is
+needed. The accumulate loop (read data or forwarded write register, 32-bit
+complex add, write register) closes in one clk_ref cycle.
+
+The absorb time is counted in clk_ref cycles from the cycle in which the
+buffer is marked full to the cycle in which it is released, after the last
+write of the block. It is 256 x ceil(168 / ``LANES``) plus a pipeline fill of
+at most 32 cycles, and is stored in ``ABSORB_CYCLES``. The matrix is then
+handed to the engine, and the register files are held until the engine
+releases them. A second block can be captured meanwhile, but is absorbed only
+after the release.
+
+3.4 Power-iteration engine
+--------------------------
+
+The engine works on the clk_half clock.
+
+1. It reads the 16 diagonal entries and takes D = max Re R_ii. If D is zero
+   the block is flagged as zero and no iteration is run.
+2. It sets the block exponent s = max(0, bitlen(D) - 16), where bitlen(x) is
+   the number of bits needed to write x in binary, and scales every entry it
+   reads to R'_ij = (Re R_ij >>> s, Im R_ij >>> s), with >>> an arithmetic
+   shift. For i > j it uses R'_ij = conj(R'_ji), the negation taken after the
+   shift. Every component then lies within +-2^16 and fits 18 bits.
+3. It starts from v_0 = 2^16 + j0 and v_i = 0 for i > 0.
+4. Each iteration computes w_i = sum over j of R'_ij v_j for i = 0..15 with
+   full-precision complex products and sums (one complex MAC per clk_half
+   cycle, 42-bit accumulators). It then renormalizes. With M the largest
+   value of (c >= 0 ? c : -c - 1) over the 32 components c of w, and
+   t = bitlen(M) - 17, the new vector is v = w >>> t for t > 0 and
+   v = w << -t otherwise. Every component then fits 18 bits.
+5. After eight iterations it reads entries e(0, i), 136 + i and 152 + i for
+   every chain into the result registers for the estimator, and releases the
+   register files.
+
+The results stay unchanged until the estimator acknowledges them. The engine
+takes the next matrix only after that.
+
+3.5 Estimator
+-------------
+
+The estimator works on the clk_quarter clock with one vectoring CORDIC and one
+sequential divider.
+
+The CORDIC takes signed integers x and y and returns a magnitude and a 16-bit
+angle (2 pi = 65536), using a 36-bit datapath in which no step overflows.
+
+1. If x < 0 then x, y = -x, -y and z = 32768, else z = 0.
+2. For i = 0 to 15: if y >= 0 then x, y, z = x + (y >>> i), y - (x >>> i),
+   z + A_i, else x, y, z = x - (y >>> i), y + (x >>> i), z - A_i, with the
+   old values on the right, z modulo 65536 and
+   A_i = round(atan(2^-i) 65536 / (2 pi)).
+3. The magnitude is x and the angle is z.
+
+The divider returns q = min(floor(N / D), L) for a limit L given with each use.
+
+For each chain i the estimator forms, with mag and ang from the CORDIC:
+
+* gain x_g = min(4095, floor(mag(v_i) 1024 / mag(v_0))), unsigned Q2.10;
+* phase x_p = ((ang(v_i) - ang(v_0)) mod 65536 + 8) >> 4, modulo 4096, the
+  angle of v_i conj(v_0) with 2 pi = 4096;
+* delay from m- = mag(C-_i), m0 = mag(R_0i) and m+ = mag(C+_i), with
+  num = m+ - m- and den = 2 (2 m0 - m- - m+). If den > 0 the delay is
+  q = min(floor(|num| 256 / den), 256) with the sign of num, then clamped to
+  -256 to +255. If den <= 0 there is no peak, and the delay is +255 when
+  num > 0 and -256 when num < 0. When den <= 0 and num = 0 the chain has a
+  delay error. The delay is signed Q1.8 samples.
+
+A block is in error when its largest diagonal is zero or when mag(v_0) is
+zero. Such a block changes no state, makes no weight writes and counts one in
+``ESTIMATE_ERRORS``. A chain delay error leaves that chain's delay state
+unchanged and counts one in ``ESTIMATE_ERRORS`` for each chain.
+
+3.6 Smoothing and weight writes
+-------------------------------
+
+Each chain i > 0 keeps three smoothing states with seven fraction bits beyond
+the port width: gain (19 bits, unsigned), phase (19 bits, modulo 2^19) and
+delay (16 bits, signed). Reset sets them to gain 1.0, phase 0 and delay 0 and
+marks each one as empty. The first valid estimate of a quantity after reset
+loads its state directly (x << 7) and clears its empty mark. Later estimates
+update it as s = s + ((x << 7) - s) >>> ``SMOOTH_SHIFT``, where for the phase
+the difference is first wrapped to a signed 19-bit value and the sum is taken
+modulo 2^19. The port value is (s + 64) >>> 7, saturated to 0..4095 for the
+gain and to -256..255 for the delay, and taken modulo 4096 for the phase. A
+constant input is therefore reached to within one LSB at every shift.
+
+After every block without a block error the estimator writes 16 weights, chain
+0 to chain 15, on consecutive clk_quarter cycles with ``wt_valid`` high. Chain
+0 is always written as gain 1024, angle 0 and delay 0. ``ESTIMATES`` counts
+these blocks.
+
+4 Throughput
+============
+
+The throughput figure is the absorb time of section 3.3, 10,752 clk_ref cycles
+plus fill at ``LANES`` = 4. The block period is longer, because the capture
+needs 2,048 clk_ref cycles for its 256 snapshots after the offset, and the
+engine holds the register files for about 2,200 clk_half cycles after the
+absorb. Back to back, a block leaves the weight port about every 15,000 to
+17,000 clk_ref cycles.
+
+5 Memories
+==========
+
+Each macro sits behind a wrapper and has its own clock gate on each clock pin,
+enabled by that port's access, because the Liberty views charge 1.345 pJ on
+every clock edge whatever the enables. The macros are listed in the following
+table.
+
+=================  =================  =====  ============  ==============================
+Macro              Use                Count  Size (um)     Clocks
+=================  =================  =====  ============  ==============================
+fakeram_256x64     capture buffer     5      16.72 x 42.0  clk_ref, gated by chip enable
+fakeregfile_64x64  lane accumulators  LANES  8.36 x 28.0   rclk and wclk from clk_ref, each gated
+=================  =================  =====  ============  ==============================
+
+Both have only a typical timing view, so they carry a 10% delay derate, and
+figures that depend on them are estimates. The register file's write mask is
+tied high.
+
+6 Scan
+======
+
+Every core flip-flop is a mux-D scan flop (SDFH, whose QN output inverts the
+chain). Core chains shift on clk_scan from ``scan_in[k]`` to ``scan_out[k]``,
+16 of them, and the ring flip-flops form one chain on clk_ring from
+``scan_ring_in`` to ``scan_ring_out``. The first stage of every synchronizer
+and the divider counter are left off the chains. The scan ports exist in the
+RTL, with the outputs tied low, and are stitched in layout.
