@@ -1,6 +1,6 @@
-=============================================
+===================================================
 Maizuru-RCAL Receive Reciprocity Tracker: Interface
-=============================================
+===================================================
 
 1 Ports
 =======
@@ -31,7 +31,7 @@ clk_ref           in     1          south   --           983.04 MHz core clock, 
 rst_n             in     1          south   --           core reset, active low, asynchronous
 clk_ring          in     1          north   --           100 MHz ring clock
 ring_rst_n        in     1          north   --           ring reset, active low, asynchronous
-scan_en           in     1          south   static       selects the shift mode
+scan_en           in     1          south   clk_scan     selects the shift mode, constant in func
 scan_in           in     16         south   clk_scan     core scan chain inputs
 scan_out          out    16         south   clk_scan     core scan chain outputs
 scan_ring_in      in     1          north   clk_ring     ring scan chain input
@@ -44,19 +44,19 @@ scan_ring_out     out    1          north   clk_ring     ring scan chain output
 Budgets count from the mean clock arrival at the port registers. Minimum
 delays are 0 unless stated. The budgets are given in the following table.
 
-===========================  ===========  ==========  =========================================
-Ports                        Clock        Budget      Note
-===========================  ===========  ==========  =========================================
-tap_iq, tap_valid, tap_grp   clk_half     input 1,320 ps   65% of the period, DFE decimator output
+===========================  ===========  ================  ========================================
+Ports                        Clock        Budget            Note
+===========================  ===========  ================  ========================================
+tap_iq, tap_valid, tap_grp   clk_half     input 1,320 ps    65% of the period, DFE decimator output
 tap_phase                    clk_ref      output 500 ps
-wt_*  (data)                 clk_quarter  output 1,830 ps  45% of the period
+wt_* (data)                  clk_quarter  output 1,830 ps   45% of the period
 wt_phase                     clk_ref      output 500 ps
-slot_strobe                  clk_ref      input 460 ps     45% of the period
+slot_strobe                  clk_ref      input 460 ps      45% of the period
 ring_in_*, ring_out_*        clk_ring     5.0 ns each way
-scan_in, scan_en             clk_scan     input 5.0 ns     shift mode
-scan_out                     clk_scan     output 5.0 ns    shift mode
-scan_ring_in, scan_ring_out  clk_ring     5.0 ns each way  shift mode
-===========================  ===========  ==========  =========================================
+scan_in, scan_en             clk_scan     input 5.0 ns      shift mode
+scan_out                     clk_scan     output 5.0 ns     shift mode
+scan_ring_in, scan_ring_out  clk_ring     5.0 ns each way   shift mode
+===========================  ===========  ================  ========================================
 
 The DFE launches a beat on a clk_half edge, which it finds from ``tap_phase``.
 The beamformer takes a weight write on a clk_quarter edge, which it finds from

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Maizuru-RCAL Receive Reciprocity Tracker: Specification
-=====================================================
+=======================================================
 
 1 Design
 ========
@@ -50,9 +50,12 @@ clk_scan     shift        port ``clk_ref``                               10 ns
 
 The divider is a two-bit phase counter on clk_ref. Its registered enables drive
 two integrated clock gates, so both divided clocks rise with clk_ref and are
-high for one clk_ref half period. The counter is cleared while clk_ref's
-domain is in reset, and both gate enables are then held on, so the divided
-clocks run at the clk_ref rate until the counter restarts in phase 0.
+high for one clk_ref half period. For the first 12 clk_ref cycles of a
+clk_ref-domain reset the divider keeps its normal rate, so the divided domains
+enter reset at their own period. It then clears the counter and holds both
+gate enables on, so the divided clocks run at the clk_ref rate, at the latest
+16 clk_ref cycles after ``rst_n`` falls, until the counter restarts in phase 0
+when the reset ends.
 
 Two registered clk_ref flags mark the phase. ``half_edge`` is high in every
 clk_ref cycle that ends on a clk_half rising edge, and ``quarter_edge`` in
@@ -102,7 +105,7 @@ slowest of them, with margin.
 ===========  =====================================  ================
 Reset        Clears                                 Minimum low time
 ===========  =====================================  ================
-rst_n        clk_ref, clk_half, clk_quarter         32 clk_ref cycles (8 clk_quarter cycles, 32.6 ns)
+rst_n        clk_ref, clk_half, clk_quarter         32 clk_ref cycles (32.6 ns)
 ring_rst_n   clk_ring                               4 clk_ring cycles (40 ns)
 ===========  =====================================  ================
 
@@ -292,7 +295,7 @@ For each chain i the estimator forms, with mag and ang from the CORDIC:
   angle of v_i conj(v_0) with 2 pi = 4096;
 * delay from m- = mag(C-_i), m0 = mag(R_0i) and m+ = mag(C+_i), with
   num = m+ - m- and den = 2 (2 m0 - m- - m+). If den > 0 the delay is
-  q = min(floor(|num| 256 / den), 256) with the sign of num, then clamped to
+  q = min(floor(abs(num) 256 / den), 256) with the sign of num, then clamped to
   -256 to +255. If den <= 0 there is no peak, and the delay is +255 when
   num > 0 and -256 when num < 0. When den <= 0 and num = 0 the chain has a
   delay error. The delay is signed Q1.8 samples.

@@ -170,6 +170,7 @@ module rcal
   capture_buffer u_buffer (
     .clk             (clk_ref),
     .rst             (rst_ref),
+    .scan_en         (scan_en),
     .half_edge       (half_edge),
     .slot_strobe     (slot_strobe),
     .enable          (core_config.enable),
@@ -200,6 +201,7 @@ module rcal
   corr_array u_array (
     .clk             (clk_ref),
     .rst             (rst_ref),
+    .scan_en         (scan_en),
     .half_edge       (half_edge),
     .buffer_full     (buffer_full),
     .buffer_release  (buffer_release),

@@ -1,0 +1,85 @@
+# ============================================================================
+# rcal.toml : sign-off configuration of the flat block rcal
+# ============================================================================
+
+include = "signoff/rcal.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcal_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port drivers, loads and the budgets the specification leaves to the project
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["tap_phase", "wt_phase"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["scan_in*", "scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["scan_ring_in"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_ring_out"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Macros, with the project's own simulation models
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after placement; the ports exist in the RTL with outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk_ring and clk_quarter, and the asynchronous resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken through a two-stage synchronizer in every domain"

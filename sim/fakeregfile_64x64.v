@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeregfile_64x64.v : behavioural model of the 64x64 two-clock register file
+// ============================================================================
+
+// Pin names and directions follow the macro's Liberty view. A read and a
+// write of one word on coincident edges return the old contents.
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire        wen_in,
+  input  wire [5:0]  raddr_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:63];
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+  end
+
+endmodule
