@@ -45,26 +45,29 @@ module corr_lane
 
   function automatic select_t [63:0] select_codes();
     select_t [63:0] codes;
+    select_t        code;
     int             entry;
     int             row_start;
     codes = '0;
     for (int word = 0; word < LANE_WORDS; word++) begin
       entry = word * LANES + INDEX;
+      code  = '0;
       if (entry < COV_ENTRIES) begin
         for (int row = 0; row < CHAINS; row++) begin
           row_start = CHAINS * row - row * (row - 1) / 2;
           if (entry >= row_start && entry < row_start + CHAINS - row) begin
-            codes[word].a_chain = 4'(row);
-            codes[word].b_chain = 4'(row + entry - row_start);
+            code.a_chain = 4'(row);
+            code.b_chain = 4'(row + entry - row_start);
           end
         end
       end else if (entry < LAG_PLUS_BASE) begin
-        codes[word].a_previous = 1'b1;
-        codes[word].a_chain    = 4'(entry - LAG_MINUS_BASE);
+        code.a_previous = 1'b1;
+        code.a_chain    = 4'(entry - LAG_MINUS_BASE);
       end else if (entry < ENTRIES) begin
-        codes[word].a_chain    = 4'(entry - LAG_PLUS_BASE);
-        codes[word].b_previous = 1'b1;
+        code.a_chain    = 4'(entry - LAG_PLUS_BASE);
+        code.b_previous = 1'b1;
       end
+      codes[word] = code;
     end
     return codes;
   endfunction
@@ -98,7 +101,7 @@ module corr_lane
       sum_step       <= 1'b0;
       sum_word       <= '0;
     end else begin
-      select_stage   <= '{valid: walk_valid, step: walk_step, first: walk_first, word: walk_word};
+      select_stage   <= {walk_valid, walk_step, walk_first, walk_word};
       operand_stage  <= select_stage;
       multiply_stage <= operand_stage;
       sum_valid      <= multiply_stage.valid;

@@ -75,13 +75,13 @@ module estimator
     logic signed [DELAY_STATE_BITS-1:0] delay;
   } smooth_t;
 
-  localparam smooth_t SMOOTH_RESET = '{
-    gain_empty:  1'b1,
-    phase_empty: 1'b1,
-    delay_empty: 1'b1,
-    gain:        GAIN_STATE_BITS'(1024 << SMOOTH_FRACTION),
-    phase:       '0,
-    delay:       '0
+  localparam smooth_t SMOOTH_RESET = {
+    1'b1,
+    1'b1,
+    1'b1,
+    GAIN_STATE_BITS'(1024 << SMOOTH_FRACTION),
+    PHASE_STATE_BITS'(0),
+    DELAY_STATE_BITS'(0)
   };
 
   state_t  state;

@@ -43,7 +43,8 @@ module rcal_xprop_tb;
   // Control outputs sampled on every clk_ref edge once both resets have acted
   task automatic check_controls();
     samples++;
-    if ($isunknown({tap_phase, wt_phase, wt_valid, ring_out_valid})) begin
+    // Reduction XOR, because Icarus misreports $isunknown on a concatenation
+    if ((^{tap_phase, wt_phase, wt_valid, ring_out_valid}) === 1'bx) begin
       errors++;
       if (errors <= 10)
         $display("X on a control output at %0t: tap_phase=%b wt_phase=%b wt_valid=%b ring_out_valid=%b",
