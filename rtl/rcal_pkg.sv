@@ -7,7 +7,7 @@ package rcal_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int LANES        = 4;
+  localparam int LANES        = 3;
   localparam int CHAINS       = 16;
   localparam int SAMPLE_BITS  = 10;
   localparam int SAMPLE_PAIR  = 2 * SAMPLE_BITS;
