@@ -211,16 +211,19 @@ module corr_lane
   // ---------------------------------------------------------------------------
   // Word layout: I in [31:0], Q in [63:32]. The first product of an entry
   // adds to the read data (zero in the first pair), the second to the write
-  // register. The base selects are registered a stage early to keep their
-  // fanout out of the loop.
+  // register. Both sums are formed in parallel and selected after the adders,
+  // so the loop is one 32-bit add and one multiplexer, and the selects have
+  // the whole add time to reach their loads.
   logic                keep_sum;
   logic                take_read;
   logic [ACC_BITS-1:0] sum_real;
   logic [ACC_BITS-1:0] sum_imag;
-  logic [ACC_BITS-1:0] base_real;
-  logic [ACC_BITS-1:0] base_imag;
   logic [ACC_BITS-1:0] addend_real;
   logic [ACC_BITS-1:0] addend_imag;
+  logic [ACC_BITS-1:0] forward_real;
+  logic [ACC_BITS-1:0] forward_imag;
+  logic [ACC_BITS-1:0] reread_real;
+  logic [ACC_BITS-1:0] reread_imag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,25 +235,25 @@ module corr_lane
     end
   end
 
-  always_comb begin
-    if (keep_sum) begin
-      base_real = sum_real;
-      base_imag = sum_imag;
-    end else if (take_read) begin
-      base_real = read_data[ACC_BITS-1:0];
-      base_imag = read_data[2*ACC_BITS-1:ACC_BITS];
-    end else begin
-      base_real = '0;
-      base_imag = '0;
-    end
-  end
-
   assign addend_real = {{(ACC_BITS - PRODUCT_BITS - 1){product_real[PRODUCT_BITS]}}, product_real};
   assign addend_imag = {{(ACC_BITS - PRODUCT_BITS - 1){product_imag[PRODUCT_BITS]}}, product_imag};
 
+  assign forward_real = sum_real + addend_real;
+  assign forward_imag = sum_imag + addend_imag;
+  assign reread_real  = read_data[ACC_BITS-1:0] + addend_real;
+  assign reread_imag  = read_data[2*ACC_BITS-1:ACC_BITS] + addend_imag;
+
   always_ff @(posedge clk) begin
-    sum_real <= base_real + addend_real;
-    sum_imag <= base_imag + addend_imag;
+    if (keep_sum) begin
+      sum_real <= forward_real;
+      sum_imag <= forward_imag;
+    end else if (take_read) begin
+      sum_real <= reread_real;
+      sum_imag <= reread_imag;
+    end else begin
+      sum_real <= addend_real;
+      sum_imag <= addend_imag;
+    end
   end
 
   // ---------------------------------------------------------------------------

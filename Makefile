@@ -1,0 +1,56 @@
+# ============================================================================
+# Makefile : rcal build, test, layout and hand-off targets
+# ============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/rcal.toml
+JOBS    ?= 4
+
+include flow/flow.mk
+include flow/backend.mk
+
+.PHONY: all test model_test bench function xprop early ci_flow signoff handoff clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+model_test:
+	python3 -m pytest -q model
+
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+xprop:
+	bash tests/xprop/run.sh
+
+# ----------------------------------------------------------------------------
+# Layout through global placement, as CI runs it
+# ----------------------------------------------------------------------------
+early: $(FLOW_DIR)/place.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early -j $(JOBS)
+
+ci_flow: place floorplan_check early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+test: model_test function xprop ci_flow
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+signoff: finish backend_checks
+	signoff run $(CONFIG) -j $(JOBS)
+
+handoff: finish views
+
+clean:
+	rm -rf build/*

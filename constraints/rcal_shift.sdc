@@ -1,0 +1,67 @@
+# ============================================================================
+# rcal_shift.sdc : scan shift mode constraints
+# ============================================================================
+
+source constraints/environment.sdc
+
+# ----------------------------------------------------------------------------
+# clk_scan
+# ----------------------------------------------------------------------------
+create_clock -name clk_scan -period 10000 [get_ports clk_ref]
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -hold  8   [get_clocks clk_scan]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift mode: scan multiplexers select SI, the divider holds, and every clock
+# gate is open through its test enable, so all core flops shift on clk_scan
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Register ring
+# ----------------------------------------------------------------------------
+source constraints/ring.sdc
+
+# ----------------------------------------------------------------------------
+# Core scan chains
+# ----------------------------------------------------------------------------
+set scan_side [at_mean_arrival clk_scan]
+set_input_delay  {*}$scan_side -max 5000 [get_ports {scan_in[*] scan_en}]
+set_input_delay  {*}$scan_side -min 0    [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}$scan_side -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_side -min 0    [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Ring scan chain
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$ring_side -max 5000 [get_ports scan_ring_in]
+set_input_delay  {*}$ring_side -min 0    [get_ports scan_ring_in]
+set_output_delay {*}$ring_side -max 5000 [get_ports scan_ring_out]
+set_output_delay {*}$ring_side -min 0    [get_ports scan_ring_out]
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+# The tester holds the functional ports during shift. They still reach
+# functional flops, so they carry the scan budget on clk_scan.
+set core_inputs  [get_ports {tap_iq[*] tap_valid tap_grp[*] slot_strobe}]
+set core_outputs [get_ports {tap_phase wt_valid wt_chain[*] wt_gain[*] wt_angle[*] wt_delay[*] wt_phase}]
+set_input_delay  {*}$scan_side -max 5000 $core_inputs
+set_input_delay  {*}$scan_side -min 0    $core_inputs
+set_output_delay {*}$scan_side -max 5000 $core_outputs
+set_output_delay {*}$scan_side -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+# rst_n is asynchronous, as in functional mode, with clk_scan on its
+# synchronizer. The bound replaces the setup check, and the hold check stays.
+set_input_delay {*}$scan_side 0 [get_ports rst_n]
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+set core_clock clk_scan
+source constraints/crossings.sdc

@@ -1,0 +1,147 @@
+# ============================================================================
+# backend.mk : clock tree, routing, finishing, ECO and views
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR     ?= build/flow
+THREADS      ?= 8
+OPENROAD     ?= openroad
+PYTHON_EXE   ?= python3
+
+FLOW_SDC     ?= constraints/rcal_func.sdc
+MODE_SDCS    ?= func=constraints/rcal_func.sdc shift=constraints/rcal_shift.sdc
+
+LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS      ?= L R SL
+MACRO_NAMES  ?= fakeram_256x64 fakeregfile_64x64
+MACRO_LIBS   ?= $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS   ?= $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Liberty per corner: SS for setup, FF for hold, macros on their typical view
+corner_libs   = $(foreach vt,$(VT_TAGS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS    ?= $(strip $(call corner_libs,SS) $(MACRO_LIBS))
+FAST_LIBS    ?= $(strip $(call corner_libs,FF) $(MACRO_LIBS))
+
+TECH_LEF     ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS      ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS       ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# Fillers of every flavour, since a row's implant follows its neighbours
+FILL_CELLS   ?= $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                  DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+FLOW_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+SIGNOFF_SPEF_DIR ?= build/signoff/rcal/parasitics
+
+# Margins in ps, as the liberty time unit
+SETUP_MARGIN ?= 5
+HOLD_MARGIN  ?= 10
+
+export FLOW_HOME PLATFORM_DIR FLOW_DIR THREADS PYTHON_EXE FLOW_SDC MODE_SDCS
+export SLOW_LIBS FAST_LIBS TECH_LEF SC_LEFS SC_GDS MACRO_LEFS FILL_CELLS
+export FLOW_DONT_USE SETUP_MARGIN HOLD_MARGIN SIGNOFF_SPEF_DIR
+export GDS_ALLOW_EMPTY = fake.*
+
+BACKEND_SCRIPTS = flow/scripts
+RUN_OPENROAD    = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hash of a stage's inputs and is rewritten only when the
+# hash changes, so make reruns a stage on a changed input, never on a touched one.
+define content_stamp
+$(FLOW_DIR)/$(1).stamp: $(2) $(FLOW_DIR)/$(1).settings FORCE
+	@mkdir -p $(FLOW_DIR)
+	@hash=$$$$(cat $(2) $(FLOW_DIR)/$(1).settings 2>/dev/null | sha256sum | cut -d' ' -f1); \
+	 if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$hash" ]; then echo $$$$hash > $$@; fi
+endef
+
+STAGE_SETTINGS = THREADS=$(THREADS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+                 SLOW_LIBS=$(SLOW_LIBS) FAST_LIBS=$(FAST_LIBS) FLOW_DONT_USE=$(FLOW_DONT_USE)
+
+CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(FLOW_SDC)
+ROUTE_INPUTS  = $(FLOW_DIR)/cts.odb $(BACKEND_SCRIPTS)/route.tcl $(FLOW_SDC)
+FINISH_INPUTS = $(FLOW_DIR)/route.odb $(BACKEND_SCRIPTS)/finish.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS    = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(BACKEND_SCRIPTS)/eco.tcl $(FLOW_SDC) \
+                $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef)
+VIEWS_INPUTS  = $(FLOW_DIR)/final.odb $(BACKEND_SCRIPTS)/finish.tcl $(FLOW_SDC)
+
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call content_stamp,views,$(VIEWS_INPUTS)))
+
+# Settings that change a stage's result go into its stamp
+$(FLOW_DIR)/%.settings: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@echo "$(STAGE_SETTINGS)" | cmp -s - $@ || echo "$(STAGE_SETTINGS)" > $@
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: cts route finish eco views
+
+cts:    $(FLOW_DIR)/cts.odb
+route:  $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.odb $(foreach mode,$(MODE_SDCS),$(FLOW_DIR)/final_$(firstword $(subst =, ,$(mode))).sdc)
+eco:    $(FLOW_DIR)/eco.odb
+views:  $(FLOW_DIR)/views/rcal_slow.lib $(FLOW_DIR)/views/rcal_fast.lib
+
+# Each stage writes its database last, so a failed run leaves no output.
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$(RUN_OPENROAD) $(BACKEND_SCRIPTS)/cts.tcl > $(FLOW_DIR)/logs/cts.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/cts.log; exit 1; }
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$(RUN_OPENROAD) $(BACKEND_SCRIPTS)/route.tcl > $(FLOW_DIR)/logs/route.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/route.log; exit 1; }
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	FINISH_STEP=layout $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/finish.log; exit 1; }
+
+# Constraints per mode, each read alone against the final layout
+$(FLOW_DIR)/final_%.sdc: $(FLOW_DIR)/final.odb
+	SDC_MODE=$* SDC_FILE=$(lastword $(subst =, ,$(filter $*=%,$(MODE_SDCS)))) FINISH_STEP=sdc \
+	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/finish.tcl > $(FLOW_DIR)/logs/sdc_$*.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/sdc_$*.log; exit 1; }
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/eco.log; exit 1; }
+
+# One session a corner, so each view holds only its own corner's delays
+$(FLOW_DIR)/views/rcal_%.lib: $(FLOW_DIR)/views.stamp
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/views
+	FINISH_STEP=view VIEW_CORNER=$* $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/finish.tcl > $(FLOW_DIR)/logs/view_$*.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/view_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+.PHONY: clock_report slvt_share port_timing backend_checks
+
+CHECK_ODB ?= $(FLOW_DIR)/final.odb
+
+clock_report:
+	tclsh scripts/clock_report.tcl -sdc $(FLOW_SDC) -threads $(THREADS) $(CHECK_ODB)
+
+slvt_share:
+	$(PYTHON_EXE) scripts/slvt_share.py $(basename $(CHECK_ODB)).v
+
+port_timing:
+	tclsh scripts/port_timing.tcl -sdc $(FLOW_SDC) -threads $(THREADS) $(CHECK_ODB)
+
+backend_checks: clock_report slvt_share port_timing

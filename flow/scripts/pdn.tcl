@@ -1,0 +1,60 @@
+# ============================================================================
+# pdn.tcl : power grid, rails and straps on M8 and M9
+# ============================================================================
+
+set_thread_count $::env(FLOW_THREADS)
+set flow_dir $::env(FLOW_DIR)
+source flow/scripts/checks.tcl
+
+read_db $flow_dir/floorplan.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+# M9 straps cross the rails, which reach them through via stacks at each
+# crossing, so M3 to M7 carry supply only in those stacks. An M8 strap over
+# the rows would run above the rails and block every stack beneath it, so
+# the core has no M8. The M9 straps themselves are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+# The macros' supply pins are M4 bars across their width. M5 stripes over
+# each macro cross them, M8 straps take the stripes, and the M9 straps of
+# the core grid cross the M8 straps.
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} \
+  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.3
+add_pdn_stripe -grid macros -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8}
+# pdngen's default V8 array breaks the deck's spacing
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_supplies $block
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} { error "$net has unconnected grid or instances" }
+}
+
+write_db $flow_dir/pdn.odb

@@ -1,0 +1,103 @@
+# ============================================================================
+# route.tcl : global route, repair, antennas and detailed route
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Corners, database and constraints
+# ----------------------------------------------------------------------------
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $flow_dir/cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# M1 carries the cell pins and rails, so routing starts on M2 and ends on M7,
+# below the M8 and M9 power straps.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules and no diode cell, so the
+# repair finds nothing to do here. It stays in the flow so that a rule
+# added to the LEF is acted on.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 10} message]} {
+  puts "repair_antennas: $message"
+}
+check_antennas -report_file $report_dir/route_antennas_global.rpt
+write_guides $flow_dir/route.guide
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -output_maze $flow_dir/route_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+check_antennas -report_file $report_dir/route_antennas.rpt
+
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set stream [open $report_dir/route_drc.rpt]
+  foreach line [split [read $stream] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  }
+  close $stream
+}
+puts "detailed route violations: $violations"
+
+if {![design_is_routed]} {
+  error "unrouted nets remain after detailed route"
+}
+
+report_design_area
+write_db $flow_dir/route.odb
