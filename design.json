@@ -64,7 +64,8 @@
       "+test=smoothing",
       "+test=reset_start",
       "+test=reset_phases",
-      "+test=reset_traffic"
+      "+test=reset_traffic",
+      "+test=spacing"
     ]
   },
   "spec": "doc/specification.rst",

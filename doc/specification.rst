@@ -362,3 +362,112 @@ chain). Core chains shift on clk_scan from ``scan_in[k]`` to ``scan_out[k]``,
 ``scan_ring_in`` to ``scan_ring_out``. The first stage of every synchronizer
 and the divider counter are left off the chains. The scan ports exist in the
 RTL, with the outputs tied low, and are stitched in layout.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is derived from the netlist after the scan swap, at 54%
+starting utilization and an aspect of 3:2 with the long side west to east.
+The figures of the frozen-size netlist (``LANES`` = 3) are given in the
+following table.
+
+==========================  ===========================
+Item                        Value
+==========================  ===========================
+standard-cell area          10,910 um2
+macro area                  4,213 um2 (5 + 3 macros)
+core                        204.98 x 136.62 um
+die                         207.14 x 138.78 um
+starting utilization        54.0%
+==========================  ===========================
+
+7.2 Placement along the data flow
+---------------------------------
+
+The units are placed from west to east in the order of the data flow, as
+given in the following table. Macros are placed by script from instance
+queries, on the manufacturing grid and without rotation. The macros of the
+north row are mirrored about the x axis, so that the pins of both rows face
+the open gap between them. Both macros have their pins on the west edge, so
+each macro has a channel of 14 um or more to its west for the pin nets and
+their hold buffers. Rows are cut 2 um around every macro.
+
+=========================  ==================================================
+Region                     Contents
+=========================  ==================================================
+west band, 20 um           tap input flops, beat assembly, power sum
+west half                  five capture SRAMs, three flush with the south edge,
+                           two flush with the north edge, the snapshot window
+                           between the rows
+centre                     lane register files, ceil(LANES/2) flush with the
+                           north edge and the rest flush with the south edge,
+                           the engine in the gap between them
+east band                  estimator and the weight port registers
+north centre               ring node, configuration and status registers
+south centre               clk_ref entry, divider and its two clock gates,
+                           slot strobe flop, scan pins
+=========================  ==================================================
+
+The pins are placed by interface on their edges: the tap port on the west,
+the weight port on the east, the ring, ``clk_ring``, ``ring_rst_n`` and the
+ring scan pins on the north, and ``clk_ref``, ``rst_n``, ``slot_strobe``,
+``scan_en`` and the core scan pins on the south, in chain order.
+
+7.3 Power grid
+--------------
+
+The standard-cell rails are on M1 and M2. Straps run on M9 over the core,
+and each macro has its own grid of M5 stripes and M8 straps joined up to M9.
+The block's supply pins are the M9 straps. Signals route on M2 to M7. The
+static IR drop on each rail must not exceed 3% with the Liberty power of the
+workload and, on top of it, 3 mW for each fakeram_256x64 and 2.5 mW for each
+fakeregfile_64x64.
+
+8 Clock trees
+=============
+
+Each divider clock gate sits at the root beside the clk_ref entry on the
+south edge. Three trees are built, for clk_ref, clk_half and clk_quarter,
+and clk_ring has its own. The macro clock gates are disconnected before the
+trees are built and are hung on the clk_ref register tree afterwards, each
+from a mid-tree node, balanced to the flip-flops that talk to the macro. The
+targets are given in the following table, at SS and at FF.
+
+================  ===========  =================  ====================
+Domain            Skew         Insertion delay    Spread of insertions
+================  ===========  =================  ====================
+clk_ref           80 ps max    350 ps max         all three core domains
+clk_half          80 ps max    420 ps max         within 60 ps of each
+clk_quarter       80 ps max    420 ps max         other
+clk_ring          80 ps max    --                 --
+================  ===========  =================  ====================
+
+9 Timing budgets
+================
+
+Timing is checked at SS 0.63 V 100 C with 5% derates on cells and nets and a
+10% derate on the macros, and hold also at FF. Every path among clk_ref,
+clk_half and clk_quarter is timed as synchronous, with no false path,
+multicycle path or clock group among them. The paths that set the floorplan
+are listed in the following table.
+
+===================================  ======================  ================  ==========================================
+Path                                 Clocks                  Time              Plan
+===================================  ======================  ================  ==========================================
+lane accumulate loop                 clk_ref                 1017 ps           one 32-bit add and a select after it
+tap pin to tap flop                  clk_half                714 ps less       flops beside the pins, hold buffers
+                                                             uncertainty       against the divided tree
+lane read register to engine         clk_ref to clk_half     1017 ps           engine between the register-file rows
+engine address to register file      clk_half to clk_ref     1017 ps           registered at both ends
+capture write register to SRAM       clk_ref                 1017 ps           write register beside the buffer
+weight register to pin               clk_quarter             2239 ps less      registers beside the pins
+                                                             uncertainty
+===================================  ======================  ================  ==========================================
+
+The configuration and status crossings between clk_ring and clk_quarter
+carry a maximum delay of 2 ns with the latency of both clocks ignored, which
+keeps the held data settled well inside the two-stage synchronizer's
+latency. The reset inputs are bounded at 500 ps to their synchronizers.

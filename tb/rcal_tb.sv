@@ -33,6 +33,7 @@ module rcal_tb;
   localparam int FLAG_RING_RESET   = 'h10;
   localparam int FLAG_NO_WAIT      = 'h20;
   localparam int FLAG_LONG_STROBE  = 'h40;
+  localparam int FLAG_STATUS_BUSY  = 'h80;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_RING = 2;
@@ -48,7 +49,7 @@ module rcal_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
 
-  localparam int BLOCK_COUNT   = 8;
+  localparam int BLOCK_COUNT   = 9;
   localparam int SCRIPT_WORDS  = 1024;
   localparam int WEIGHT_WORDS  = 2048;
   localparam int ABSORB_MIN    = SNAPSHOTS * LANE_WORDS;
@@ -543,6 +544,13 @@ module rcal_tb;
     slot_strobe = 1'b0;
   endtask
 
+  task automatic check_capture_busy();
+    logic [15:0] status;
+    ring_read(REG_STATUS, status);
+    if ((status & 16'h0007) != 16'h0005)
+      fail($sformatf("STATUS %04h in mid-capture, expected configured, buffer free and capture busy", status));
+  endtask
+
   task automatic send_block(input int block, input int flags, input int offset, input int phase, input bit random_phase);
     logic [SNAPSHOT_BITS-1:0] filler;
     bit                       gaps;
@@ -565,6 +573,10 @@ module rcal_tb;
       if (((flags & FLAG_RING_RESET) != 0) && n == 128)
         fork
           ring_reset(RING_RESET_CYCLES);
+        join_none
+      if (((flags & FLAG_STATUS_BUSY) != 0) && n == 128)
+        fork
+          check_capture_busy();
         join_none
       if (((flags & FLAG_CORE_RESET) != 0) && n == 128) begin
         tap_idle();

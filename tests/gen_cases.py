@@ -44,6 +44,7 @@ FLAG_CORE_RESET = 0x08
 FLAG_RING_RESET = 0x10
 FLAG_NO_WAIT = 0x20
 FLAG_LONG_STROBE = 0x40
+FLAG_STATUS_BUSY = 0x80
 
 BEAT_ERROR_SNAPSHOT = 60
 
@@ -72,7 +73,7 @@ DEFAULTS = {"enable": 1, "threshold": 0x0001_0000, "offset": 0, "shift": 4}
 # ----------------------------------------------------------------------------
 
 BLOCK_NAMES = ["track_a", "track_b", "track_c", "beyond_one_sample", "zero_denominator",
-               "muted", "silent_reference", "low_power"]
+               "muted", "silent_reference", "low_power", "flat_lags"]
 
 
 def band_limited(rng, length, bandwidth):
@@ -134,6 +135,20 @@ def zero_denominator_block(rng):
     return words_of(i_block, q_block)
 
 
+def flat_lags_block(rng):
+    """Chain 0 a real constant, every other chain real with zero first and last samples, so num = den = 0."""
+    level = 300
+    i_block = np.zeros((rm.SNAPSHOTS, rm.CHAINS), dtype=np.int64)
+    q_block = np.zeros((rm.SNAPSHOTS, rm.CHAINS), dtype=np.int64)
+    i_block[:, 0] = level
+    for chain in range(1, rm.CHAINS):
+        samples = rng.integers(20, 200, rm.SNAPSHOTS)
+        samples[0] = 0
+        samples[-1] = 0
+        i_block[:, chain] = samples
+    return words_of(i_block, q_block)
+
+
 def make_blocks():
     rng = np.random.default_rng(20261222)
     gains = np.concatenate([[1.0], rng.uniform(0.5, 1.6, 15)])
@@ -156,6 +171,7 @@ def make_blocks():
     silent[0] = 0.0
     blocks.append(words_of(*chain_block(rng, silent, phases, delays, 110.0, 2.0)))
     blocks.append(words_of(*chain_block(rng, gains, phases, delays, 30.0, 1.0)))
+    blocks.append(flat_lags_block(rng))
     return blocks
 
 
@@ -360,7 +376,7 @@ def run_strobes(run, powers):
 
     # strobe while the buffer is full
     run.threshold(DEFAULTS["threshold"])
-    run.block(0, phase=1)
+    run.block(0, phase=1, flags=FLAG_STATUS_BUSY)
     run.command(OP_STROBE, 0, 3)
     run.command(OP_SEND, 1, 260)
     run.wait_weights()
@@ -454,6 +470,7 @@ def run_estimator(run, powers):
     run.block(0)
     run.block(3)
     run.block(4)
+    run.block(8)
     run.wait_weights()
     run.threshold(0)
     run.block(5)
@@ -559,6 +576,18 @@ def run_reset_traffic(run, powers):
     run.check_counters()
 
 
+def run_spacing(run, powers):
+    # Each block follows the previous block's last weight write after an idle
+    # gap. Steps of 8 ns walk the gap over 32 clk_quarter cycles.
+    run.block(0)
+    for step in range(17):
+        run.wait_weights()
+        run.settle(8 * step)
+        run.block(1 + step % 2, phase=0, flags=FLAG_NO_WAIT)
+    run.wait_weights()
+    run.check_counters()
+
+
 RUNS = [
     ("workload", lambda run, powers: run_workload(run)),
     ("strobes", run_strobes),
@@ -568,6 +597,7 @@ RUNS = [
     ("reset_start", run_reset_start),
     ("reset_phases", run_reset_phases),
     ("reset_traffic", run_reset_traffic),
+    ("spacing", run_spacing),
 ]
 
 
