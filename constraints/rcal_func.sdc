@@ -97,6 +97,18 @@ set_output_delay {*}$ring_side -max 5000 [get_ports scan_ring_out]
 set_output_delay {*}$ring_side -min 0    [get_ports scan_ring_out]
 
 # ----------------------------------------------------------------------------
+# Scan data inputs
+# ----------------------------------------------------------------------------
+# The scan flops exist from the scan swap on. With scan_en held at 0 every
+# scan multiplexer selects D, so no value launched into an SI pin can reach a
+# flop output in this mode, and the chains between clk_ref, clk_half and
+# clk_quarter carry no functional path. Those pins are timed in shift mode.
+set scan_data_pins [get_pins -quiet -hierarchical -filter "lib_pin_name == SI" *]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
+}
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 set core_clock clk_quarter

@@ -377,10 +377,10 @@ following table.
 ==========================  ===========================
 Item                        Value
 ==========================  ===========================
-standard-cell area          10,910 um2
+standard-cell area          11,042 um2 (after the scan swap)
 macro area                  4,213 um2 (5 + 3 macros)
-core                        204.98 x 136.62 um
-die                         207.14 x 138.78 um
+core                        205.96 x 137.16 um (28,249 um2)
+die                         208.12 x 139.32 um
 starting utilization        54.0%
 ==========================  ===========================
 

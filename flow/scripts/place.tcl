@@ -35,6 +35,12 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair on placement estimates. The lane accumulate adders leave the
+# mapper as carry chains; resizing and SLVT swaps on them close most of the
+# clk_ref miss before the clock tree is built.
+repair_timing -setup -setup_margin 10 -max_utilization 70
+
 global_connect
 detailed_placement
 check_placement -verbose
