@@ -54,6 +54,9 @@ wt_phase                     clk_ref      output 500 ps
 slot_strobe                  clk_ref      input 460 ps      45% of the period
 ring_in_*, ring_out_*        clk_ring     5.0 ns each way
 scan_in, scan_en             clk_scan     input 5.0 ns      shift mode
+scan_in, scan_out            clk_ref      500 ps each way   func mode, no function
+scan_ring_in, scan_ring_out  clk_ring     5.0 ns each way   func mode, no function
+functional ports             clk_scan     5.0 ns each way   shift mode
 scan_out                     clk_scan     output 5.0 ns     shift mode
 scan_ring_in, scan_ring_out  clk_ring     5.0 ns each way   shift mode
 ===========================  ===========  ================  ========================================

@@ -471,3 +471,10 @@ The configuration and status crossings between clk_ring and clk_quarter
 carry a maximum delay of 2 ns with the latency of both clocks ignored, which
 keeps the held data settled well inside the two-stage synchronizer's
 latency. The reset inputs are bounded at 500 ps to their synchronizers.
+
+The func constraints carry one exception inside a clock, a false path to the
+SI pin of every scan flip-flop. Its proof is the cell's function. A mux-D scan
+flip-flop stores SE ? SI : D, and in the func mode ``scan_en`` drives every
+SE pin with a constant 0 (case analysis in the constraints, and a tied-low
+port in the chip's functional mode), so no value at SI can reach a flip-flop
+output. The chains are timed in the shift mode against clk_scan.

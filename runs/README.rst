@@ -13,13 +13,14 @@ otherwise. A dash means that the stage did not produce the figure.
 Run                  Commit      LANES  Stage reached  WNS clk_ref    TNS       Hold WNS  DRC    Overflow          Cell area (um2)
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 synth-lanes4         04d20f2     4      synthesis      --             --        --        --     --                15,067 (85,758 cells)
-synth-lanes3         see record  3      synthesis      --             --        --        --     --                14,251 (81,099 cells)
+synth-lanes3         52a53ee     3      synthesis      --             --        --        --     --                14,251 (81,099 cells)
+place-1              be363ae     3      placement      -228.6 ps      -14,007   --        --     --                --
+place-2              be363ae     3      placement      -135.25 ps     -5,966    --        --     --                15,297 (placed)
+place-3              6189335     3      placement      -5.76 ps       -5.8      --        --     --                15,302 (placed)
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 
 2 Records
 =========
 
-.. toctree::
-
-   synth-lanes
-   xprop-bad-input
+The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
+and ``mutants.rst`` in this folder.

@@ -34,15 +34,15 @@ place-3 added ``repair_timing -setup`` to the placement stage. It resized 523
 cells, 490 of them by a swap to SLVT, and inserted 53 buffers. The result is
 given in the following table.
 
-==========  ==============  ==============  ==============
-Clock       place-1 WNS     place-2 WNS     place-3 WNS
-==========  ==============  ==============  ==============
-clk_ref     -228.6 ps       -135.25 ps      -5.76 ps
-clk_half    +362.5 ps       +365.27 ps      +366.23 ps
-clk_quarter +631.6 ps       +321.11 ps      +585.38 ps
-clk_ring    +4182.3 ps      +4137.81 ps     +4137.81 ps
-clk_ref TNS -14,006.7 ps    -5,966.4 ps     -5.8 ps
-==========  ==============  ==============  ==============
+============  ==============  ==============  ==============
+Clock         place-1 WNS     place-2 WNS     place-3 WNS
+============  ==============  ==============  ==============
+clk_ref       -228.6 ps       -135.25 ps      -5.76 ps
+clk_half      +362.5 ps       +365.27 ps      +366.23 ps
+clk_quarter   +631.6 ps       +321.11 ps      +585.38 ps
+clk_ring      +4182.3 ps      +4137.81 ps     +4137.81 ps
+clk_ref TNS   -14,006.7 ps    -5,966.4 ps     -5.8 ps
+============  ==============  ==============  ==============
 
 The placed design is within 5% of every period. The worst path is still a
 ripple carry of 19 SLVT cells in the lane adder, so it has little margin for

@@ -31,6 +31,36 @@ modes     = ["func"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["scan_ring_in"]
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_ring_out"]
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["tap_iq*", "tap_valid", "tap_grp*", "slot_strobe"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["tap_phase", "wt_valid", "wt_chain*", "wt_gain*", "wt_angle*", "wt_delay*", "wt_phase"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
 name     = ["scan_in*", "scan_en"]
 modes    = ["shift"]
 input_ns = [0.0, 5.0]
