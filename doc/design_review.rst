@@ -25,7 +25,7 @@ The findings of the first review are listed in the following table.
 ====  ========================================  ========  ==========================================  ================================
 No.   Failing case                              Severity  Fix                                         Covered by
 ====  ========================================  ========  ==========================================  ================================
-R1    A slot strobe one clk_ref cycle wide,     serious   The rising edge sets a clk_ref arm flag     bench run test=strobe_phases,
+R1    A slot strobe one clk_ref cycle wide,     serious   The rising edge sets a clk_ref arm flag     bench run test=strobes,      
       high from clk_ref edge 2k to 2k+1, is               that stays set until the capture takes it   with an assertion at every
       sampled by no clk_half edge. A slot                 on a clk_half edge. Every hand-off between  hand-off
       lasts a multiple of four clk_ref cycles,            the core clocks is a level, or a pulse
@@ -33,7 +33,7 @@ R1    A slot strobe one clk_ref cycle wide,     serious   The rising edge sets a
       missed.                                             qualified by half_edge or quarter_edge
                                                           (Spec 2.2, 3.2).
 
-R2    The two threshold halves are written 10   serious   The transfer register is loaded only while  bench run test=config_race
+R2    The two threshold halves are written 10   serious   The transfer register is loaded only while  bench run test=config     
       ns apart. The request reaches                       the handshake is idle and held until the
       clk_quarter up to 12.2 ns later and the             acknowledge is low again. A write in
       acknowledge 10 to 30 ns after that, so              flight sets a pending bit. THRESHOLD_HI
@@ -41,20 +41,20 @@ R2    The two threshold halves are written 10   serious   The transfer register 
       data while the core samples it, and the             clk_quarter while its request is high
       core takes a mix of old and new bits.               (Spec 2.3, Interface 3.3, 4).
 
-R3    SMOOTH_SHIFT is written as 6 and rst_n    serious   The ring side sends the whole               bench run test=reset_alone
+R3    SMOOTH_SHIFT is written as 6 and rst_n    serious   The ring side sends the whole               bench run test=config     
       is then pulsed alone. The core copy                 configuration when its reset ends and
       returns to 4 while the ring copy keeps              whenever it sees config_valid low while
       6, and no later write brings them                   idle. A ring reset sends the defaults
       together. ring_rst_n alone gives the                (Spec 2.4, Interface 3.3).
       reverse.
 
-R4    m- = 100, m0 = 300 and m+ = 490 give      serious   The delay is clamped to codes -256 to       bench run test=delay_edges
+R4    m- = 100, m0 = 300 and m+ = 490 give      serious   The delay is clamped to codes -256 to       bench run test=estimator  
       +19.5 samples. The clamp to +1.0 gives              +255. A denominator 2 (2 m0 - m- - m+) of
       code 256, which reads as -1.0 in signed             zero or below means no peak and gives a
       Q1.8. m+ = 500 makes the denominator                full-scale delay, signed as in S1 (Spec
       zero.                                               3.5).
 
-R5    With THRESHOLD = 0 and the DFE muted, a   serious   A zero largest diagonal or a zero mag(v_0)  bench run test=zero_block
+R5    With THRESHOLD = 0 and the DFE muted, a   serious   A zero largest diagonal or a zero mag(v_0)  bench run test=estimator 
       block with R = 0 is kept. Every                     is a block error. The block changes no
       iteration gives v = 0, the gain division            state, writes no weights and counts one in
       is 0/0 and the CORDIC returns about 99.9            ESTIMATE_ERRORS (Spec 3.4, 3.5).
@@ -74,8 +74,8 @@ R7    The register file's Liberty view charges  serious   Every macro clock pin 
       x 983.04 MHz = 5.29 mW, where the                   each fakeram_256x64 and 2.5 mW for each
       requirements allow 2.5 mW.                          fakeregfile_64x64.
 
-R8    In the first pair of a block the oldest   minor     The oldest slot is zero in the first pair,  bench run test=workload (first
-      window slot still holds snapshot 255 of             so each lag sum holds exactly 255 products  block from a random start), and
+R8    In the first pair of a block the oldest   minor     The oldest slot is zero in the first pair,  bench run test=reset_start    
+      window slot still holds snapshot 255 of             so each lag sum holds exactly 255 products  (first block after a reset), and
       the previous block, or reset data. Each             (Spec 3.3).                                 signoff gatesim
       of the 32 lag sums takes one product
       from outside the block, and gate
@@ -87,13 +87,13 @@ R9    With one capture buffer and one set of    minor     The throughput figure 
       leave about every 15,300 core cycles at             in ABSORB_CYCLES. The block period is
       LANES = 4, not every 10,752.                        stated apart from it (Spec 3.3, 4).
 
-R10   The clk_ref and clk_half synchronizers    minor     The clk_half and clk_quarter synchronizers  bench run test=reset_min, at the
-      release independently, so clk_half can              take the clk_ref synchronizer's output,     minimum length in every divider
-      run one 1017 ps period out of reset when            and the divider holds both gates open       phase
-      the divider restarts.                               while clk_ref's domain is in reset. The
-                                                          divided domains leave reset only after the
-                                                          counter has restarted in phase 0 (Spec
-                                                          2.1, 2.4).
+R10   The clk_ref and clk_half synchronizers    minor     The clk_half and clk_quarter synchronizers  bench run test=reset_phases, at
+      release independently, so clk_half can              take the clk_ref synchronizer's output.     minimum length in every divider
+      run one 1017 ps period out of reset when            The divider holds both gates open only      phase
+      the divider restarts.                               from 12 clk_ref cycles into a reset, after
+                                                          the divided domains have taken theirs, and
+                                                          they leave reset only after the counter
+                                                          has restarted in phase 0 (Spec 2.1, 2.4).
 
 R11   The two 25 fF clock pins of a register    minor     Each macro clock pin is driven by its own   signoff clocks (clock-pin slew)
       file on one BUFx4 leaf give about 140 ps            clock gate (R7), hung from a mid-tree node
@@ -119,7 +119,7 @@ place. Its findings are listed in the following table.
 ====  ========================================  ========  ==========================================  ================================
 No.   Failing case                              Severity  Fix                                         Covered by
 ====  ========================================  ========  ==========================================  ================================
-S1    A chain 0.8 sample late gives m- = 217,   serious   Without a peak the delay is +255 when m+ >  bench run test=delay_edges
+S1    A chain 0.8 sample late gives m- = 217,   serious   Without a peak the delay is +255 when m+ >  bench run test=estimator  
       m0 = 450 and m+ = 958. The bracket m- -             m- and -256 when m+ < m-. A delay error is
       2 m0 + m+ is +275, so the no-peak rule              raised only when there is no peak and m+ =
       took the sign of the numerator m- - m+ =            m-, and it holds that chain's delay state
@@ -130,7 +130,7 @@ S1    A chain 0.8 sample late gives m- = 217,   serious   Without a peak the del
       denominator was both a clamp and a block
       error.
 
-S2    A reset asserted asynchronously reaches   serious   The reset synchronizers have no             bench run test=reset_min
+S2    A reset asserted asynchronously reaches   serious   The reset synchronizers have no             bench run test=reset_phases
       flip-flops with synchronous resets in               asynchronous clear, so assertion as well
       different cycles. A weight write in                 as release is taken on a clock edge in
       progress could leave with a corrupt                 each domain and is timed. The clocks run
@@ -138,14 +138,14 @@ S2    A reset asserted asynchronously reaches   serious   The reset synchronizer
       could leave partly cleared.                         lengths include the synchronizer latency
                                                           (Spec 2.1, 2.4).
 
-S3    A strobe that arrived while the capture   serious   Only a rising edge of slot_strobe sets the  bench run test=strobe_phases
+S3    A strobe that arrived while the capture   serious   Only a rising edge of slot_strobe sets the  bench run test=strobes      
       was busy was held and started a capture             arm flag, and only while the capture is
       late, in the middle of a slot. A strobe             idle, the buffer is free, CONTROL.enable
       held high over a dropped block armed the            is set and config_valid is high. Every
       capture again.                                      other strobe is discarded (Spec 3.2,
                                                           Interface 4).
 
-S4    After rst_n alone the first capture       minor     After a core reset, strobes are discarded   bench run test=reset_alone
+S4    After rst_n alone the first capture       minor     After a core reset, strobes are discarded   bench run test=strobes    
       could start with the default                        until the first configuration transfer has
       CAPTURE_OFFSET and THRESHOLD before the             been loaded into the core (config_valid)
       ring's values were sent again.                      (Spec 2.4, 3.2).
@@ -160,6 +160,10 @@ S5    The smoothing had no start rule. From a   serious   Reset sets the states 
 4 Status of the covering runs
 =============================
 
-None of the runs named in the tables has been made yet, so no finding is
-shown closed by a result. The tables will be updated with each result as
-its run is made.
+Every bench run named in the tables passes on the RTL of the commit that the
+README names, through the sign-off command (``--only design,bench``, nine
+runs). The floorplan check for R12 passed on the placed database of run
+place-3. The runs for R7 (power and IR drop on the routed design), R11 (clock
+slew) and R13 (timing in the shift mode) need a routed database and have not
+been made yet. Gate simulation from random starts, named for R8, has not been
+run yet either.
