@@ -69,10 +69,10 @@ endef
 STAGE_SETTINGS = THREADS=$(THREADS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
                  SLOW_LIBS=$(SLOW_LIBS) FAST_LIBS=$(FAST_LIBS) FLOW_DONT_USE=$(FLOW_DONT_USE)
 
-CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(FLOW_SDC)
-ROUTE_INPUTS  = $(FLOW_DIR)/cts.odb $(BACKEND_SCRIPTS)/route.tcl $(FLOW_SDC)
+CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC)
+ROUTE_INPUTS  = $(FLOW_DIR)/cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC)
 FINISH_INPUTS = $(FLOW_DIR)/route.odb $(BACKEND_SCRIPTS)/finish.tcl $(wildcard constraints/*.sdc)
-ECO_INPUTS    = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(BACKEND_SCRIPTS)/eco.tcl $(FLOW_SDC) \
+ECO_INPUTS    = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC) \
                 $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef)
 VIEWS_INPUTS  = $(FLOW_DIR)/final.odb $(BACKEND_SCRIPTS)/finish.tcl $(FLOW_SDC)
 

@@ -10,12 +10,7 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Corners, database and parasitics
 # ----------------------------------------------------------------------------
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+source flow/scripts/corners.tcl
 read_db $flow_dir/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
