@@ -217,10 +217,19 @@ estimate_parasitics -placement
 
 set report [open $report_dir/cts_macro_gates.rpt w]
 puts $report [format "%-52s %-36s %9s %10s %10s %10s" gate net registers candidates mean_ps error_ps]
+proc picoseconds {value} {
+  if {$value eq ""} { return "-" }
+  return [format %.1f $value]
+}
+# A row that cannot be formatted is written raw with the reason, so the
+# report never stops the stage after the gates have been hung.
 foreach row $hang_report {
-  lassign $row gate net registers candidates target error
-  puts $report [format "%-52s %-36s %9d %10d %10s %10s" $gate $net $registers $candidates \
-    [expr {$target eq "" ? "-" : [format %.1f $target]}] [expr {$error eq "" ? "-" : [format %.1f $error]}]]
+  lassign $row gate_name net_name register_count candidate_count target_ps error_ps
+  if {[catch {format "%-52s %-36s %9s %10s %10s %10s" $gate_name $net_name $register_count \
+         $candidate_count [picoseconds $target_ps] [picoseconds $error_ps]} line]} {
+    set line "$row ($line)"
+  }
+  puts $report $line
 }
 close $report
 puts [exec cat $report_dir/cts_macro_gates.rpt]
