@@ -23,4 +23,4 @@ place-3              6189335     3      placement      -5.76 ps       -5.8      
 =========
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
-and ``mutants.rst`` in this folder.
+``mutants.rst`` and ``scan-shift.rst`` in this folder.

@@ -13,12 +13,17 @@ lib_dir=$flow_home/platforms/asap7/lib/NLDM
 margin=64
 
 # A step that cannot run fails the check
-trap 'echo "SCAN FAIL (step failed: $BASH_COMMAND)"; exit 1' ERR
+fail() {
+  echo "$1"
+  echo "SCAN FAIL"
+  exit 1
+}
+trap 'fail "step failed: $BASH_COMMAND"' ERR
 
 for tool in openroad yosys iverilog vvp python3 gunzip; do
-  command -v "$tool" > /dev/null || { echo "no $tool on the path"; false; }
+  command -v "$tool" > /dev/null || fail "no $tool on the path"
 done
-[ -f "$input" ] || { echo "no input $input"; false; }
+[ -f "$input" ] || fail "no input $input"
 mkdir -p "$out/lib"
 
 # ----------------------------------------------------------------------------
@@ -34,8 +39,7 @@ case $input in
     netlist=$input
     ;;
   *)
-    echo "input must be an .odb database or a .v netlist"
-    false
+    fail "input must be an .odb database or a .v netlist"
     ;;
 esac
 
@@ -72,10 +76,17 @@ longest=$(python3 tests/scan/scan_chains.py trace --netlist "$netlist" --models 
 iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb \
   "${models[@]}" "$out/physical_cells.v" "$netlist" tests/scan/scan_shift_tb.sv > "$out/compile.log" 2>&1
 vvp -n "$out/scan_shift.vvp" +cycles=$((longest + margin)) +margin=$margin > "$out/shift.log"
-grep -q '^SHIFT chain' "$out/shift.log" || { cat "$out/shift.log"; false; }
+grep -q '^SHIFT chain' "$out/shift.log" || fail "$(cat "$out/shift.log")"
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+# The report prints the verdict itself and exits with 2 on a failed chain
 trap - ERR
-python3 tests/scan/scan_chains.py report --chains "$out/chains.txt" --shift "$out/shift.log"
+status=0
+python3 tests/scan/scan_chains.py report --chains "$out/chains.txt" --shift "$out/shift.log" || status=$?
+case $status in
+  0) exit 0 ;;
+  2) exit 1 ;;
+  *) fail "report step failed" ;;
+esac

@@ -35,7 +35,6 @@ def model_pins(paths):
         index = 0
         module = None
         direction = None
-        depth = 0
         while index < len(words):
             word = words[index]
             if word == "module":
@@ -292,12 +291,17 @@ def trace(args):
             parity = -1
         rows.append((label, in_port, out_port, stitched, traced, parity, note))
 
+    # Flops whose SI comes from no flop first, since they start the break
     off_chain = [flop for flop in flops if flop not in on_chain]
+    off_chain.sort(key=lambda flop: source_of[flop][0][0] == "flop")
     if off_chain:
         detail = []
         for flop in off_chain[:3]:
-            source, _ = source_of[flop]
-            detail.append("%s (SI from %s %s)" % (flop, source[0], source[1]))
+            kind, source = source_of[flop][0]
+            if kind == "open":
+                detail.append("%s (SI unconnected)" % flop)
+            else:
+                detail.append("%s (SI from %s %s)" % (flop, kind, source))
         problems.append("%d scan flops on no chain: %s" % (len(off_chain), ", ".join(detail)))
 
     with open(args.chains, "w") as stream:
@@ -358,7 +362,7 @@ def report(args):
     for problem in problems:
         print("problem: %s" % problem)
     print("SCAN FAIL" if failed else "SCAN PASS")
-    return 1 if failed else 0
+    return 2 if failed else 0
 
 
 def main():

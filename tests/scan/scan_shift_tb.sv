@@ -54,6 +54,10 @@ module scan_shift_tb;
   logic [CHAINS-1:0] shifted_in  [MAX_CYCLES];
   logic [CHAINS-1:0] shifted_out [MAX_CYCLES];
   logic [30:0]       prbs        [CHAINS];
+  int                found_delay;
+  logic              found_polarity;
+  logic              polarity;
+  int                mismatches;
 
   // PRBS31 per chain (x^31 + x^28 + 1), each from its own seed
   function automatic logic next_bit(int chain);
@@ -104,25 +108,23 @@ module scan_shift_tb;
     // so a delay shorter than the chain fails on the unknown samples, and at
     // least margin samples are compared for every delay tried.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int   delay;
-      logic polarity;
-      bit   found;
-      found = 1'b0;
-      for (delay = 1; delay <= cycles - margin && !found; delay++) begin
-        polarity = shifted_out[delay][chain] ^ shifted_in[0][chain];
-        if (polarity !== 1'b0 && polarity !== 1'b1)
-          continue;
-        found = 1'b1;
-        for (int t = delay; t < cycles; t++) begin
-          if (shifted_out[t][chain] !== (shifted_in[t - delay][chain] ^ polarity)) begin
-            found = 1'b0;
-            break;
+      found_delay = 0;
+      for (int delay = 1; delay <= cycles - margin; delay++) begin
+        if (found_delay == 0) begin
+          polarity   = shifted_out[delay][chain] ^ shifted_in[0][chain];
+          mismatches = (polarity === 1'b0 || polarity === 1'b1) ? 0 : 1;
+          for (int t = delay; t < cycles && mismatches == 0; t++)
+            if (shifted_out[t][chain] !== (shifted_in[t - delay][chain] ^ polarity))
+              mismatches++;
+          if (mismatches == 0) begin
+            found_delay    = delay;
+            found_polarity = polarity;
           end
         end
-        if (found)
-          $display("SHIFT chain %0d delay %0d polarity %0d", chain, delay, polarity);
       end
-      if (!found)
+      if (found_delay > 0)
+        $display("SHIFT chain %0d delay %0d polarity %0d", chain, found_delay, found_polarity);
+      else
         $display("SHIFT chain %0d no match", chain);
     end
     $finish;
