@@ -9,7 +9,7 @@ JOBS    ?= 4
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: all test model_test bench function xprop early ci_flow signoff handoff clean
+.PHONY: all test model_test bench function xprop early scan_check ci_flow signoff handoff clean
 
 all: test
 
@@ -37,7 +37,10 @@ xprop:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early -j $(JOBS)
 
-ci_flow: place floorplan_check early
+scan_check: $(FLOW_DIR)/place.odb
+	bash tests/scan/run.sh $(FLOW_DIR)/place.odb
+
+ci_flow: place floorplan_check scan_check early
 
 # ----------------------------------------------------------------------------
 # Continuous integration

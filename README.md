@@ -25,6 +25,7 @@ The design is **not signed off**. The figures below come from commit
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | function | closed |
 | Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | bench test=workload | closed |
 | Four-state reset check | no unknown control output | passes | tests/xprop | closed |
+| Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the placed database | scan-shift | closed for placement |
 | Cells | about 50,000 (limit 100,000) | 81,099 after synthesis | synth-lanes | open: above the estimate |
 | Placed setup, clk_ref | within 5% (-51 ps) | -5.76 ps (TNS -5.8 ps) | place-3 | closed |
 | Setup and hold, both modes, SS and FF, extracted | slack at least 0 | not yet run on a routed database | -- | open |
@@ -67,8 +68,10 @@ The test command, which CI runs, is
 
 It runs the model tests, the bench with coverage and mutants through the
 sign-off command, the four-state reset check, and the flow through
-placement with the floorplan and scan check and `signoff run --early` on the
-placed database. `build/` holds every output and can be a link to a cache
+placement with the floorplan and scan check, the scan shift simulation and
+`signoff run --early` on the placed database. A run from a fresh clone took
+about 25 minutes, over the 20-minute aim, of which the mutants take 8 and
+synthesis 6. `build/` holds every output and can be a link to a cache
 folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
