@@ -1,0 +1,50 @@
+==================================
+Clock Trees on the Placed Design
+==================================
+
+The clock-tree stage (``make cts``, eight threads) builds the clk_ref,
+clk_half, clk_quarter and clk_ring trees from the divider gates at the root,
+hangs each macro clock gate on a mid-tree net of the clk_ref tree, balances
+the roots of the three core domains, sources the constraints again with
+``clock_tree_built`` set, and repairs setup and hold at both corners on
+placement parasitics.
+
+cts-1 ran on the placement from before the setup repair and the scan-data
+false path. It ended at SS setup -32 ps (TNS -515 ps) and hold -19 ps, and at
+FF hold -64 ps. Of the 344 hold misses left, 343 were on SI pins of clk_half
+and clk_quarter flops fed from clk_ref flops. Those paths carry no function in
+the func mode (the false path to SI pins, with its proof, is in the
+specification's section 9), so the constraints now exclude them.
+
+cts-2 ran on place-3. Its first attempt stopped in the report loop after all
+macro gates had been hung (``can't read "mat"``). The loop was made safe and
+the stage was run again. It took about 35 minutes, most of it in choosing the
+mid-tree net for each of the 11 macro clock gates. The summary lines were as
+follows.
+
+.. code-block:: text
+
+   slow  setup WNS      2.82 ps  TNS        0.00 ps  hold WNS     15.53 ps
+   fast  setup WNS    248.90 ps  TNS        0.00 ps  hold WNS      9.13 ps
+   clk_ref     mean late arrival   322.8 ps
+   clk_half    mean late arrival   332.5 ps
+   clk_quarter mean late arrival   323.1 ps
+   clk_ring    mean late arrival   134.0 ps
+   Design area 15904 um^2 56% utilization.
+
+Hold repair inserted 2,860 buffers for 862 endpoints. Each macro clock pin
+arrives within -17.8 to +16.8 ps of the mean clock arrival of the registers
+that talk to its macro (``cts_macro_gates.rpt``), for example:
+
+.. code-block:: text
+
+   gate                                                 net                    registers    mean_ps   error_ps
+   u_array.g_lane[0].u_lane.u_file.u_read_gate.u_icg    clknet_3_7_0_clk_ref         144      294.7       14.9
+   u_buffer.g_slice[4].u_sram.u_gate.u_icg              clknet_2_2_0_clk_ref         210      291.5      -17.8
+
+The mean insertions of the three core domains lie within 10 ps of each other
+and below 350 ps, on placement parasitics at SS. Skew per domain at SS and FF
+is measured by ``scripts/clock_report.tcl`` on the routed and extracted
+database, which does not exist yet, so the skew and insertion targets are
+still open. The path-based figures of ``report_clock_skew`` include crossing
+paths and are not the sink skew of a domain.
