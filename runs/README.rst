@@ -19,10 +19,11 @@ place-2              be363ae     3      placement      -135.25 ps     -5,966    
 place-3              6189335     3      placement      -5.76 ps       -5.8      --        --     --                15,302 (placed)
 cts-1                be363ae     3      clock tree     -32 ps         -515      -19 ps    --     --                15,935
 cts-2                255bc6c     3      clock tree     +2.82 ps       0         +9.13 ps  --     --                15,904
+route-1 (global)     9de56cf     3      global route   -7.29 ps       -14.6     +10.0 ps  --     0                 --
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 
 2 Records
 =========
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
-``mutants.rst``, ``scan-shift.rst`` and ``cts.rst`` in this folder.
+``mutants.rst``, ``scan-shift.rst``, ``cts.rst`` and ``route.rst`` in this folder.
