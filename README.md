@@ -13,10 +13,11 @@ with half- and quarter-rate clocks divided on the block, an asynchronous
 
 The picture is the placed database of run place-3.
 
-The design is **not signed off**. It has been taken through placement and
-clock trees; routing, GDS and the whole sign-off run are still open. Each
+The design is **not signed off**. It has been taken through placement, clock
+trees and global routing; detailed routing, GDS and the whole sign-off run
+are still open. Each
 figure below names the run in `runs/` that produced it, and the run table
-there gives each run's commit (the newest, cts-2, ran at commit `255bc6c`;
+there gives each run's commit (the newest, route-1, ran at commit `9de56cf`;
 the RTL has not changed since `be363ae`).
 
 ## Targets and results
@@ -33,6 +34,7 @@ the RTL has not changed since `be363ae`).
 | Placed setup, clk_ref | within 5% (-51 ps) | -5.76 ps (TNS -5.8 ps) | place-3 | closed |
 | Setup and hold, both modes, SS and FF, extracted | slack at least 0 | not yet run on a routed database | -- | open |
 | Setup and hold after the clock tree, placement parasitics | slack at least 0 | SS setup +2.82 ps, hold +15.5 ps; FF hold +9.1 ps | cts-2 | closed for this stage |
+| Global routing on M2 to M7 | no overflow | 0 overflow, 20.6% usage; setup -7.29 ps, hold +10.0 ps on global-route parasitics | route-1 | overflow closed, setup open |
 | Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | mean insertions 322.8, 332.5, 323.1 ps at SS on placement parasitics; skew not yet measured | cts-2 | open |
 | SLVT share | at most 32% | 8.6% after synthesis | synth-lanes | open until routed |
 | Outline | 3:2, 54% starting utilization | 204.98 x 136.62 um core, 54.0% | place-3 | closed |
