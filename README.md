@@ -36,8 +36,8 @@ the RTL has not changed since `be363ae`).
 | Setup and hold after the clock tree, placement parasitics | slack at least 0 | SS setup +2.82 ps, hold +15.5 ps; FF hold +9.1 ps | cts-2 | closed for this stage |
 | Global routing on M2 to M7 | no overflow | 0 overflow, 20.6% usage; setup -7.29 ps, hold +10.0 ps on global-route parasitics | route-1 | overflow closed, setup open |
 | Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | mean insertions 322.8, 332.5, 323.1 ps at SS on placement parasitics; skew not yet measured | cts-2 | open |
-| SLVT share | at most 32% | 8.6% after synthesis | synth-lanes | open until routed |
-| Outline | 3:2, 54% starting utilization | 204.98 x 136.62 um core, 54.0% | place-3 | closed |
+| SLVT share | at most 32% | 5.2% of 84,979 cells on the clock-tree database (scripts/slvt_share.py) | cts-2 | open until routed |
+| Outline | 3:2, 54% starting utilization | 205.96 x 137.16 um core (1.50:1), 54.0% | place-3 | closed |
 | Static IR drop | 3% per rail | not yet run | -- | open |
 | DRC, LVS, antennas | no marker | not yet run | -- | open |
 
