@@ -27,5 +27,11 @@ setup TNS           -1,389.95 ps     -14.57 ps
 hold WNS            -2.82 ps         +10.02 ps
 ==================  ===============  ==============
 
-The remaining setup miss is again in the lane adders' carry chains. Detailed
-routing was started on this database; its result is not part of this record.
+The remaining setup miss is again in the lane adders' carry chains.
+
+Detailed routing (eight threads) took about 50 minutes for its first pass,
+which ended with ``Completing 100% with 38475 violations``. The repair
+iterations that follow had not run when this record was written, so no
+routed database, DRC count or extracted timing exists yet. At this rate the
+detailed route needs one to two hours in all, which a run of ``make route``
+must allow for.
