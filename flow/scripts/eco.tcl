@@ -143,7 +143,10 @@ if {$hold_worst < 5.0} {
   }
 
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.6
+  set_global_routing_layer_adjustment M3 0.5
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-M7 0.15
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 

@@ -30,7 +30,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# A stack as wide as the strap blocks M3, M5 and M7 under every strap, 30%
+# of the core's width, so each stack is held to four cuts a layer.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4
 
 # ----------------------------------------------------------------------------
 # Macro grids

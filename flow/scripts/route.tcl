@@ -26,7 +26,13 @@ set_dont_use $::env(FLOW_DONT_USE)
 # M1 carries the cell pins and rails, so routing starts on M2 and ends on M7,
 # below the M8 and M9 power straps.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Pin access crowds M2 and M3, where the stock flat 25% left most of the
+# detailed router's shorts, so the global router is steered up to M4 to M6.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.15
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
