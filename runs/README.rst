@@ -26,6 +26,9 @@ cts-3                492675a     3      clock tree     +4.77 ps       0         
 route-2 (global)     744ecce     3      global route   -19.65 ps      -62.8     +10.1 ps  --     0                 15,917
 cts-4                de08634     3      clock tree     +5.11 ps       0         +10.1 ps  --     --                15,821
 route-3 (global)     de08634     3      global route   -19.63 ps      -71.1     +10.1 ps  --     0                 15,834
+route-3 (detailed)   de08634     3      stopped        --             --        --        7,710  0                 --
+cts-5                35a92b7     3      clock tree     +5.11 ps       0         +10.1 ps  --     --                15,821
+route-4 (global)     35a92b7     3      global route   -11.46 ps      -25.7     --        --     0                 15,831
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 
 2 Records

@@ -119,5 +119,65 @@ parasitics, reads a worst hold slack of +10.14 ps, which is the figure that
 sign-off's one-corner timing follows. The ECO stage after detailed routing
 judges hold at the fast corner alone on extracted parasitics.
 
-Detailed routing of route-3 was started at 07:07 and had not finished when
-this record was written.
+Detailed routing of route-3 gave nearly the same counts as route-2, so the
+hold buffers had not been the cause. It was stopped at the start of its
+fifth pass.
+
+=========  ================  ============
+Pass       Violations after  Elapsed
+=========  ================  ============
+0          60,297            31:46
+1          20,862            36:51
+2          20,219            37:10
+3          7,710             41:32
+=========  ================  ============
+
+Through passes 1 and 2 about 16,000 of the violations were shorts on M3
+(15,839 after pass 2). The cause is the power grid. Each M2 rail reached
+the M9 straps through a via stack as wide as the strap (1.6 um), with an M3
+bar of 1.566 x 0.028 um, and likewise on M5 and M7, at every rail crossing.
+Under each strap the vertical layers M3, M5 and M7 were thus cut every
+0.27 um, which blocked them over 3.2 um of every 10.8 um of the core width
+(30%). The cells beneath could reach their pins only on M2. The stacks are
+now held to four cuts a layer (``add_pdn_connect -max_columns 4``), which
+leaves an M3 bar of 0.126 um. Global routing also gets layer adjustments
+of 0.6 on M2, 0.5 on M3, 0.3 on M4 and 0.15 above in place of a flat 0.25,
+since the remaining violations were on M2 and M3 (commit 35a92b7).
+
+route-4 is the flow from the power grid on with these two changes. Placement
+and the clock tree were the same as place-4 and cts-4, with the same
+figures (setup +5.11 ps at SS, hold +10.14 ps at FF, 15,821 um2). The
+global router saw more resource on the vertical layers, as the following
+table shows for the same layer adjustments on the old and the new grid.
+
+=======  ==================  ==================
+Layer    Resource, old grid  Resource, new grid
+=======  ==================  ==================
+M3       423,923             567,085
+M5       574,346             743,396
+M7       462,368             577,948
+=======  ==================  ==================
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              305682        159627           52.22%             0 /  0 /  0
+   M3              567085        215664           38.03%             0 /  0 /  0
+   M4              593535        171059           28.82%             0 /  0 /  0
+   M5              743396         80329           10.81%             0 /  0 /  0
+   Total          3374932        658259           19.50%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 523018 um
+
+Setup repair resized 453 cells (386 by a threshold swap) and added 95
+buffers.
+
+==================  ===============  ==============
+Figure              Before repair    After repair
+==================  ===============  ==============
+setup WNS           -29.39 ps        -11.46 ps
+setup TNS           -854.17 ps       -25.68 ps
+==================  ===============  ==============
+
+The first detailed pass ended with 19,064 violations (60,297 in route-3)
+and took 25:31. Shorts on M3 fell from 18,651 to 528.
+
