@@ -29,6 +29,7 @@ route-3 (global)     de08634     3      global route   -19.63 ps      -71.1     
 route-3 (detailed)   de08634     3      stopped        --             --        --        7,710  0                 --
 cts-5                35a92b7     3      clock tree     +5.11 ps       0         +10.1 ps  --     --                15,821
 route-4 (global)     35a92b7     3      global route   -11.46 ps      -25.7     --        --     0                 15,831
+route-4 (detailed)   35a92b7     3      detailed route --             --        --        0      0                 15,831
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 
 2 Records

@@ -178,6 +178,20 @@ setup WNS           -29.39 ps        -11.46 ps
 setup TNS           -854.17 ps       -25.68 ps
 ==================  ===============  ==============
 
-The first detailed pass ended with 19,064 violations (60,297 in route-3)
-and took 25:31. Shorts on M3 fell from 18,651 to 528.
+Detailed routing (eight threads) converged in seven passes and 1 h 20 min,
+with no violation left and no antenna violation
+(``[INFO ANT-0002] Found 0 net violations``). Shorts on M3 after the first
+pass fell from 18,651 in route-3 to 528.
+
+=========  ======================  ======================  ============
+Pass       route-3 violations      route-4 violations      route-4 time
+=========  ======================  ======================  ============
+0          60,297                  19,064                  25:31
+1          20,862                  1,520                   30:07
+2          20,219                  847                     14:51
+3          7,710                   16                      6:32
+4          stopped                 3                       0:18
+5          --                      3                       0:04
+6          --                      0                       2:03
+=========  ======================  ======================  ============
 
