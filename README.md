@@ -13,16 +13,14 @@ with half- and quarter-rate clocks divided on the block, an asynchronous
 
 The picture is the placed database of run place-4.
 
-The design is **not signed off**. It has been taken through placement, clock
-trees and global routing with the macro pins on the routing grid (place-4,
-cts-3, route-2). Detailed routing of route-2 converged too slowly and was
-stopped after four passes, so no routed database, GDS or whole sign-off run
-exists at this commit. Its cause, hold buffers added by a repair that read
-the fast corner with slow clock latencies, is fixed in the flow: the
-clock-tree stage run again from place-4 (cts-4) added 1,581 hold buffers
-instead of 2,682. Each figure below names the run in `runs/` that produced it,
-and the run table there gives each run's commit. The RTL has not changed
-since `be363ae`.
+The design is **not signed off**. It has been placed, given its clock trees
+and routed without a violation (place-4, cts-5, route-4, commit `35a92b7`).
+Detailed routing had converged slowly until the rail-to-M9 via stacks were
+narrowed to four cuts, which freed M3, M5 and M7 under the straps
+(`runs/route.rst`). The ECO, fill, GDS and the whole sign-off run on the
+routed database are not in this commit. Each figure below names the run in
+`runs/` that produced it, and the run table there gives each run's commit.
+The RTL has not changed since `be363ae`.
 
 ## Targets and results
 
@@ -38,9 +36,9 @@ since `be363ae`.
 | Cells | about 50,000 (limit 100,000) | 81,099 after synthesis | synth-lanes | open: above the estimate |
 | Placed setup, clk_ref | within 5% (-51 ps) | -0.35 ps (TNS -0.35 ps) | place-4 | closed |
 | Setup and hold after the clock tree, placement parasitics | slack at least 0 | SS setup +5.11 ps, hold +29.87 ps; FF hold +10.14 ps (each corner in a session of its own) | cts-4 | closed for this stage |
-| Global routing on M2 to M7 | no overflow | 0 overflow, 20.7% usage; setup -19.65 ps, hold +10.08 ps on global-route parasitics | route-2 | overflow closed, setup open |
-| Global routing from cts-4 | no overflow | 0 overflow, 20.6% usage; setup -19.63 ps after repair, hold +10.14 ps at the fast corner alone | route-3 | overflow closed, setup open |
-| Detailed routing | no violation | route-2: 60,778 violations after the first pass, 7,854 after the fourth, stopped; route-3 not finished at this commit | route-2, route-3 | open |
+| Global routing on the narrowed via stacks | no overflow | 0 overflow, 19.5% usage; setup -11.46 ps after repair on global-route parasitics | route-4 | closed |
+| Detailed routing | no violation | 0 violations after seven passes (1 h 20 min); route-2 and route-3 were stopped at 7,854 and 7,710 | route-4 | closed |
+| Setup and hold on extracted parasitics, flow's own timing | slack at least 0 | SS setup +16.73 ps; FF hold +3.90 ps at the fast corner alone, under the flow's 5 ps margin, before the hold ECO | route-4 (eco stage) | open until sign-off |
 | Setup and hold, both modes, SS and FF, extracted | slack at least 0 | not yet run on a routed database | -- | open |
 | Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | mean insertions 326.3, 332.9, 339.8 ps at SS on placement parasitics after the root balance; skew not yet measured | cts-4 | open |
 | SLVT share | at most 32% | 5.2% of 84,979 cells on the clock-tree database of cts-2 (scripts/slvt_share.py) | cts-2 | open until routed |
@@ -56,15 +54,14 @@ Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst
 
 ### Known weaknesses
 
-- Until cts-4 the flow repaired hold with both corners loaded, where a divided
-  clock takes the slow corner's latency up to its gate at the fast corner too.
-  cts-3 thus held about 2,700 hold buffers, many of them unneeded, packed
-  around the configuration registers (84% local density), and detailed routing
-  of route-2 was slow. Hold is now repaired at the fast corner alone
-  (`runs/cts.rst`); whether detailed routing converges faster on cts-4 is not
-  yet known.
+- Until route-4 the rail-to-M9 via stacks were as wide as the M9 straps
+  and blocked the vertical layers under them. Detailed routing of route-2
+  and route-3 was stopped for that reason. The hold buffers that cts-3 had
+  added with both corners loaded were not the cause, since route-3 on cts-4,
+  with 1,581 instead of 2,682 of them, gave the same counts.
 - The lane accumulators' 32-bit adders are ripple carry chains and meet timing
-  only with SLVT cells. The ECO stage swaps cells on failing paths to SLVT.
+  only with SLVT cells. They were the worst setup paths at global route.
+  After extraction of route-4 the worst setup slack at SS was +16.73 ps.
 - The register-file and SRAM views are the kit's fake macros, with the
   project's own simulation models.
 
