@@ -37,4 +37,4 @@ route-4 (detailed)   35a92b7     3      detailed route --             --        
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
 ``mutants.rst``, ``scan-shift.rst``, ``cts.rst``, ``route.rst``,
-``crossings.rst`` and ``own-checks-bad-inputs.rst`` in this folder.
+``crossings.rst``, ``eco.rst`` and ``own-checks-bad-inputs.rst`` in this folder.

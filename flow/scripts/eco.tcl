@@ -175,6 +175,19 @@ if {$hold_worst < 5.0} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  # These pins kept their old wires and then had no access point in the ECO
+  # route of route-4 (DRT-1231), so their nets are routed again as well.
+  set access_pins {
+    {u_engine.result_lag_minus\[370\]$_DFFE_PP_} SE
+  }
+  foreach {inst_name pin_name} $access_pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "no instance $inst_name" }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+  }
+
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
