@@ -21,8 +21,10 @@ FF hold WNS         +3.90 ps
 ==================  ==============
 
 No path was under the setup margin, so no cell was swapped. Hold at FF was
-under the 5 ps margin, and repair added 76 hold buffers (144 endpoints
-under the 10 ps target).
+under the 5 ps margin. Repair found 144 endpoints under the 10 ps target,
+nearly all of them data inputs of the SRAMs and register files
+(``wd_in``, ``wdata_in``, ``raddr_in``), and added 133 buffers, counted as
+the instances that the routed database did not hold.
 
 The first two rounds stopped in detailed routing, about nine minutes in:
 
@@ -35,7 +37,8 @@ cells. The second also rerouted the signal nets of every cell within 0.5 um
 in the same row (902 nets), and stopped on the same pin, so the old wires
 near the new cells were not the cause. The third round gave each new cell
 one free site on each side in legalization, and stopped on the same pin
-again. That flip-flop is not near any new cell, and its scan-enable net had
-kept its old wire. The fourth round destroys that net's wire as well, as is
+again. Since the second round would have rerouted its nets had it lain within
+0.5 um of a new cell in its row, the flip-flop lies further away, and its
+scan-enable net had kept its old wire. The fourth round destroys that net's wire as well, as is
 done for the nets of the new cells. The outcome is not part of this record
 yet.
