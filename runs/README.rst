@@ -30,6 +30,8 @@ route-3 (detailed)   de08634     3      stopped        --             --        
 cts-5                35a92b7     3      clock tree     +5.11 ps       0         +10.1 ps  --     --                15,821
 route-4 (global)     35a92b7     3      global route   -11.46 ps      -25.7     --        --     0                 15,831
 route-4 (detailed)   35a92b7     3      detailed route --             --        --        0      0                 15,831
+eco-1                f7049be     3      GDS            --             --        --        0      0                 --
+signoff-1            f7049be     3      sign-off       +16.75 ps      --        -57.5 ps  7,976  --                11,493 (cells)
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 
 2 Records
@@ -37,4 +39,4 @@ route-4 (detailed)   35a92b7     3      detailed route --             --        
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
 ``mutants.rst``, ``scan-shift.rst``, ``cts.rst``, ``route.rst``,
-``crossings.rst``, ``eco.rst`` and ``own-checks-bad-inputs.rst`` in this folder.
+``crossings.rst``, ``eco.rst``, ``signoff.rst`` and ``own-checks-bad-inputs.rst`` in this folder.

@@ -39,6 +39,12 @@ near the new cells were not the cause. The third round gave each new cell
 one free site on each side in legalization, and stopped on the same pin
 again. Since the second round would have rerouted its nets had it lain within
 0.5 um of a new cell in its row, the flip-flop lies further away, and its
-scan-enable net had kept its old wire. The fourth round destroys that net's wire as well, as is
-done for the nets of the new cells. The outcome is not part of this record
-yet.
+scan-enable net had kept its old wire. The fourth round destroyed that net's wire as well, as is done for the
+nets of the new cells (commit f7049be). Its detailed route then ended clean
+in four passes (252, 86, 83 and 0 violations), and the finishing stage
+filled the rows and streamed the GDS.
+
+The finishing stage's own summary (``final_summary.rpt``) read setup
++62.00 ps and hold -21.46 ps, figures that match an unrouted database. It
+times without the extracted parasitics, so it is not a measure of the
+routed design, and the sign-off run (``signoff.rst``) stands in its place.

@@ -9,18 +9,19 @@ with eight SRAM macros (five 256x64 capture SRAMs and, at the chosen
 with half- and quarter-rate clocks divided on the block, an asynchronous
 100 MHz register ring, and a scan shift mode.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/final.png)
 
-The picture is the placed database of run place-4.
+The picture is the routed and filled database of run route-4 after the ECO.
 
-The design is **not signed off**. It has been placed, given its clock trees
-and routed without a violation (place-4, cts-5, route-4, commit `35a92b7`).
-Detailed routing had converged slowly until the rail-to-M9 via stacks were
-narrowed to four cuts, which freed M3, M5 and M7 under the straps
-(`runs/route.rst`). The ECO, fill, GDS and the whole sign-off run on the
-routed database are not in this commit. Each figure below names the run in
-`runs/` that produced it, and the run table there gives each run's commit.
-The RTL has not changed since `be363ae`.
+The design is **not signed off**. It has been placed, given its clock trees,
+routed without a violation, repaired for hold by a routed ECO, filled and
+streamed to GDS (place-4, cts-5, route-4 at commit `35a92b7`, ECO at
+`f7049be`), and has been through one whole sign-off run (run signoff-1,
+`runs/signoff.rst`). That run left two open items: hold in the shift mode
+(-57.5 ps at SS on scan paths) and DRC markers in the power grid's M6 and V6
+shapes. Each figure below names the run in `runs/` that produced it, and the
+run table there gives each run's commit. The RTL has not changed since
+`be363ae`.
 
 ## Targets and results
 
@@ -32,19 +33,19 @@ The RTL has not changed since `be363ae`.
 | Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | bench test=workload | closed |
 | Four-state reset check | no unknown control output | passes | tests/xprop | closed |
 | Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the placed database | scan-shift | closed for placement |
-| Crossings | every crossing listed with its scheme | 6 of 6 items pass on the clock-tree netlist | crossings-1 | open until run on the final netlist |
+| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-1 | closed |
 | Cells | about 50,000 (limit 100,000) | 81,099 after synthesis | synth-lanes | open: above the estimate |
 | Placed setup, clk_ref | within 5% (-51 ps) | -0.35 ps (TNS -0.35 ps) | place-4 | closed |
 | Setup and hold after the clock tree, placement parasitics | slack at least 0 | SS setup +5.11 ps, hold +29.87 ps; FF hold +10.14 ps (each corner in a session of its own) | cts-4 | closed for this stage |
 | Global routing on the narrowed via stacks | no overflow | 0 overflow, 19.5% usage; setup -11.46 ps after repair on global-route parasitics | route-4 | closed |
 | Detailed routing | no violation | 0 violations after seven passes (1 h 20 min); route-2 and route-3 were stopped at 7,854 and 7,710 | route-4 | closed |
-| Setup and hold on extracted parasitics, flow's own timing | slack at least 0 | SS setup +16.73 ps; FF hold +3.90 ps at the fast corner alone, under the flow's 5 ps margin, before the hold ECO | route-4 (eco stage) | open until sign-off |
-| Setup and hold, both modes, SS and FF, extracted | slack at least 0 | not yet run on a routed database | -- | open |
-| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | mean insertions 326.3, 332.9, 339.8 ps at SS on placement parasitics after the root balance; skew not yet measured | cts-4 | open |
+| Setup and hold on extracted parasitics, flow's own timing | slack at least 0 | SS setup +16.73 ps; FF hold +3.90 ps at the fast corner alone before the hold ECO, which then added 133 buffers | route-4 (eco stage) | closed for func |
+| Setup and hold, both modes, SS and FF, extracted | slack at least 0 | func: setup +16.75 ps, hold met at SS, TT and FF; shift: hold -57.5 ps (SS), -52.0 ps (FF) on 318 scan endpoints | signoff-1 | open (shift hold) |
+| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 75.9 ps, latency 276.5 ps, port skew 37.3 ps, clock-pin slew 23.0 ps; the own per-domain script was not run on the final database | signoff-1 | open until the own script runs |
 | SLVT share | at most 32% | 5.2% of 84,979 cells on the clock-tree database of cts-2 (scripts/slvt_share.py) | cts-2 | open until routed |
 | Outline | 3:2, 54% starting utilization | 205.96 x 137.16 um core (1.50:1), 54.0% | place-4 | closed |
-| Static IR drop | 3% per rail | not yet run | -- | open |
-| DRC, LVS, antennas | no marker | not yet run | -- | open |
+| Static IR drop | 3% per rail | 1.27% (8.9 mV) at 53.3 mW | signoff-1 | closed |
+| DRC, LVS, antennas | no marker | LVS and antennas pass; DRC: 49 M6.W.2 and 7,927 V6.S.1-2-3 markers in the power grid | signoff-1 | open (DRC) |
 | CI time | about 20 minutes | 16.6 minutes from a fresh clone with an empty HOME, function checks and flow side by side | CI rehearsal at `c277611` | closed |
 
 Open items of the sign-off command are listed in `signoff/pending`.
