@@ -9,7 +9,7 @@ JOBS    ?= 4
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: all test model_test bench function xprop early scan_check final_scan_check ci_flow signoff handoff clean
+.PHONY: all test model_test bench function xprop early grid_drc scan_check final_scan_check ci_flow signoff handoff clean
 
 all: test
 
@@ -36,6 +36,13 @@ xprop:
 # ----------------------------------------------------------------------------
 early: $(FLOW_DIR)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early -j $(JOBS)
+
+# The power grid and macros alone through the DRC deck, right after the grid
+# stage (see flow/scripts/grid_layout.tcl)
+grid_drc: $(FLOW_DIR)/pdn.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	$(RUN_FLOW) flow/scripts/grid_layout.tcl > $(FLOW_DIR)/logs/grid_layout.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/grid_layout.log; exit 1; }
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/grid/grid --only drc --out build/signoff/grid_drc -j $(JOBS)
 
 scan_check: $(FLOW_DIR)/place.odb
 	bash tests/scan/run.sh $(FLOW_DIR)/place.odb

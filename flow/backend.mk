@@ -14,6 +14,7 @@ PYTHON_EXE   ?= python3
 
 FLOW_SDC     ?= constraints/rcal_func.sdc
 MODE_SDCS    ?= func=constraints/rcal_func.sdc shift=constraints/rcal_shift.sdc
+SHIFT_SDC    ?= $(lastword $(subst =, ,$(filter shift=%,$(MODE_SDCS))))
 
 LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS      ?= L R SL
@@ -58,10 +59,11 @@ RUN_OPENROAD    = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 STAGE_SETTINGS = THREADS=$(THREADS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
                  SLOW_LIBS=$(SLOW_LIBS) FAST_LIBS=$(FAST_LIBS) FLOW_DONT_USE=$(FLOW_DONT_USE)
 
-CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/hold.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC)
+CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/hold.tcl $(BACKEND_SCRIPTS)/corners.tcl \
+                $(BACKEND_SCRIPTS)/icg_libs.tcl $(wildcard constraints/*.sdc)
 GROUTE_INPUTS = $(FLOW_DIR)/cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC)
 ROUTE_INPUTS  = $(FLOW_DIR)/groute.odb $(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_checks.tcl
-FINISH_INPUTS = $(FLOW_DIR)/eco.odb $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/picture.py $(wildcard constraints/*.sdc)
+FINISH_INPUTS = $(FLOW_DIR)/eco.odb $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/stream.tcl $(BACKEND_SCRIPTS)/picture.py $(wildcard constraints/*.sdc)
 ECO_INPUTS    = $(FLOW_DIR)/route.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/route_checks.tcl $(BACKEND_SCRIPTS)/corners.tcl \
                 $(BACKEND_SCRIPTS)/icg_libs.tcl $(wildcard constraints/*.sdc)
 VIEWS_INPUTS  = $(FLOW_DIR)/final.odb $(BACKEND_SCRIPTS)/finish.tcl $(FLOW_SDC)
@@ -90,13 +92,18 @@ views:  $(FLOW_DIR)/views/rcal_slow.lib $(FLOW_DIR)/views/rcal_fast.lib
 
 # Each stage writes its database last, so a failed run leaves no output.
 # Tree and setup repair with both corners, then hold at the fast corner
-# alone and setup recovery at the slow corner alone (see hold.tcl)
+# alone, in mode func and then in mode shift, and setup recovery at the slow
+# corner alone in mode func (see hold.tcl). Repairing shift hold here, on
+# placement parasitics, leaves the routed ECO's shift round the few misses
+# that routing adds instead of every scan-port and cross-tree path.
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	@mkdir -p $(FLOW_DIR)/logs
 	$(RUN_OPENROAD) $(BACKEND_SCRIPTS)/cts.tcl > $(FLOW_DIR)/logs/cts.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/cts.log; exit 1; }
 	HOLD_STEP=hold HOLD_INPUT=$(FLOW_DIR)/cts_tree.odb HOLD_OUTPUT=$(FLOW_DIR)/cts_hold.odb \
 	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/hold.tcl > $(FLOW_DIR)/logs/cts_hold.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/cts_hold.log; exit 1; }
-	HOLD_STEP=setup HOLD_INPUT=$(FLOW_DIR)/cts_hold.odb HOLD_OUTPUT=$(FLOW_DIR)/cts.odb \
+	HOLD_STEP=hold HOLD_TAG=fast_shift HOLD_SDC=$(SHIFT_SDC) HOLD_INPUT=$(FLOW_DIR)/cts_hold.odb HOLD_OUTPUT=$(FLOW_DIR)/cts_shift.odb \
+	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/hold.tcl > $(FLOW_DIR)/logs/cts_shift_hold.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/cts_shift_hold.log; exit 1; }
+	HOLD_STEP=setup HOLD_INPUT=$(FLOW_DIR)/cts_shift.odb HOLD_OUTPUT=$(FLOW_DIR)/cts.odb \
 	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/hold.tcl > $(FLOW_DIR)/logs/cts_setup.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/cts_setup.log; exit 1; }
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.stamp
@@ -127,7 +134,6 @@ $(foreach mode,$(MODE_NAMES),$(foreach corner,slow fast,$(eval $(call summary_ru
 # Extraction, threshold swaps and hold repair run in sessions of their own
 # (see eco.tcl): hold in mode func, then in mode shift on the database and
 # extraction that the func round left
-SHIFT_SDC ?= $(lastword $(subst =, ,$(filter shift=%,$(MODE_SDCS))))
 
 # A hold session whose route stops on a pin without access point (DRT-1231)
 # exits with 3 after adding the pin to its list, and runs again from its

@@ -6,10 +6,14 @@ include = "signoff/rcal.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout judged; make grid_drc points it at the power grid alone
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "$layout.odb"
+gds   = "$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

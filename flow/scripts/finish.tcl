@@ -156,25 +156,9 @@ report_design_area
 # ----------------------------------------------------------------------------
 # Stream-out
 # ----------------------------------------------------------------------------
-# The technology file names its LEFs relative to the DEF's folder, so both
-# are kept in the flow folder; streamed from elsewhere, the vias would be lost.
-exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-  --output $flow_dir/klayout.lyt \
-  --lef-files $::env(TECH_LEF) {*}$::env(SC_LEFS) {*}$::env(MACRO_LEFS) \
-  --reference-dir $flow_dir
-
-set stream_log $flow_dir/logs/stream.log
-if {[catch {exec klayout -zz -rd design_name=[$block getName] \
-      -rd in_def=$flow_dir/final.def \
-      -rd in_files=$::env(SC_GDS) \
-      -rd seal_file= \
-      -rd out_file=$flow_dir/final.gds \
-      -rd tech_file=$flow_dir/klayout.lyt \
-      -rd layer_map= \
-      -r $::env(FLOW_HOME)/util/def2stream.py >& $stream_log} message]} {
-  lappend failures "stream-out: see $stream_log"
-}
+source flow/scripts/stream.tcl
+set failure [stream_gds $flow_dir/final.def $flow_dir/final.gds $flow_dir/logs/stream.log]
+if {$failure ne ""} { lappend failures $failure }
 
 if {[llength $failures]} {
   foreach failure $failures { puts "final check failed: $failure" }
