@@ -7,6 +7,11 @@
 # writes the stage's reports. With both corners in one session a divided clock
 # takes the slow latency up to its gate at the fast corner, so each repair
 # sees only the corner it judges, as sign-off does.
+# HOLD_SDC, when set, names the mode's constraints for a hold session (mode
+# shift; default FLOW_SDC), and HOLD_TAG names its reports (default the
+# corner). A mode other than FLOW_SDC's reads the sequential Liberty through
+# icg_libs.tcl, since in mode shift the kit's clock gates would otherwise pass
+# no clock and leave the divided domains untimed.
 set_thread_count $::env(THREADS)
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
@@ -17,7 +22,14 @@ suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
 set corner [expr {$step eq "hold" ? "fast" : "slow"}]
-foreach lib [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}] { read_liberty $lib }
+set hold_sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : $::env(FLOW_SDC)}]
+set tag [expr {[info exists ::env(HOLD_TAG)] ? $::env(HOLD_TAG) : $corner}]
+set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+if {$hold_sdc ne $::env(FLOW_SDC)} {
+  source flow/scripts/icg_libs.tcl
+  set libs [icg_open_libs $libs $flow_dir/liberty]
+}
+foreach lib $libs { read_liberty $lib }
 read_db $::env(HOLD_INPUT)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -25,11 +37,11 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(FLOW_DONT_USE)
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $hold_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-puts [format "%s corner before: setup WNS %.2f ps  hold WNS %.2f ps" $corner \
+puts [format "%s before: setup WNS %.2f ps  hold WNS %.2f ps" $tag \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 if {$step eq "hold"} {
@@ -41,15 +53,15 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-set line [format "%-5s setup WNS %9.2f ps  TNS %11.2f ps  hold WNS %9.2f ps" $corner \
+set line [format "%-10s setup WNS %9.2f ps  TNS %11.2f ps  hold WNS %9.2f ps" $tag \
   [sta::worst_slack -max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::worst_slack -min]]
 puts $line
-set summary [open $report_dir/cts_summary_$corner.rpt w]
+set summary [open $report_dir/cts_summary_$tag.rpt w]
 puts $summary $line
 close $summary
 
 set kind [expr {$corner eq "fast" ? "min" : "max"}]
-report_checks -path_delay $kind -group_path_count 5 -format full_clock_expanded > $report_dir/cts_$corner.rpt
+report_checks -path_delay $kind -group_path_count 5 -format full_clock_expanded > $report_dir/cts_$tag.rpt
 report_design_area
 
 write_db $::env(HOLD_OUTPUT)
