@@ -38,10 +38,14 @@ route-5 (global)     a3d90fe     3      global route   -3.39 ps       -4.7      
 route-5 (detailed)   a3d90fe     3      detailed route --             --        --        0      0                 15,835
 eco-2 (func round)   6ef5ca7     3      ECO route      +23.02 ps      0         +2.68 ps  0      --                --
 eco-2 (shift round)  6ef5ca7     3      stopped        --             --        -46.96 ps --     --                --
+cts-7                11b531a     3      clock tree     -1.25 ps       -1.3      +9.93 ps  --     --                15,878
+route-6 (global)     11b531a     3      global route   -3.34 ps       -5.1      --        --     0                 15,891
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
-shift round's route was still running when the session ended.
+shift round's route was still running when the session ended. The hold
+figure of cts-7 is the smaller of func and shift at FF, each after its
+repair.
 
 2 Records
 =========

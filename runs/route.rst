@@ -269,3 +269,47 @@ Pass       route-5 violations      route-5 time
 5          9                       0:07
 6          0                       5:16
 =========  ======================  ============
+
+
+route-6: shift hold repaired at the clock tree
+=============================================
+
+route-6 is the whole flow again from synthesis in a new build folder
+(commit 11b531a, four threads to placement and eight after). Synthesis,
+scan, floorplan, grid and placement are those of route-5: the legalized
+wire length came out at 295,948 um again.
+
+Power grid alone through the deck. ``make grid_drc`` streams the grid
+stage's database without its standard cells (rails, straps, via stacks,
+macro grids and the macros' outlines) and runs the sign-off command's
+``drc`` check on it. Its three items passed; the deck ran on 59 of the
+die's 294 windows, and three more draws of 59 windows (``--seed`` 2, 3
+and 4) passed as well. All 30,399 markers lay in the six rules that stock
+blocks break too (M8.W.2 and the V2 to V7 ``AUX.2`` rules). The target
+itself ends in a failure as long as the pending list holds the row for
+``drc``, since the command then asks for the row's removal.
+
+Shift hold at the clock tree. The clock-tree stage now repairs hold in
+mode shift too, at the fast corner alone and with the clock gates' arcs
+unconditional (``icg_libs.tcl``), between the func hold repair and the
+setup recovery:
+
+================================  ===============  ===============
+Figure                            route-5 (cts-6)  route-6 (cts-7)
+================================  ===============  ===============
+func hold WNS (FF alone)          +10.07 ps        +10.07 ps
+shift hold WNS before repair      not repaired     -37.63 ps
+shift hold buffers                0                767
+shift hold WNS after repair       --               +9.93 ps
+SS setup WNS after recovery       -1.25 ps         -1.25 ps
+design area                       15,822 um2       15,878 um2
+global route WNS                  -3.39 ps         -3.34 ps
+global route TNS                  -4.69 ps         -5.07 ps
+overflow                          0                0
+usage                             19.74%           19.76%
+================================  ===============  ===============
+
+On the global-route database, with placement parasitics, shift hold at the
+fast corner alone reads +9.93 ps (no endpoint under zero), against 70
+endpoints under zero on route-5's. The 767 buffers cost 56 um2 and did not
+move func setup.
