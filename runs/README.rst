@@ -40,6 +40,7 @@ eco-2 (func round)   6ef5ca7     3      ECO route      +23.02 ps      0         
 eco-2 (shift round)  6ef5ca7     3      stopped        --             --        -46.96 ps --     --                --
 cts-7                11b531a     3      clock tree     -1.25 ps       -1.3      +9.93 ps  --     --                15,878
 route-6 (global)     11b531a     3      global route   -3.34 ps       -5.1      --        --     0                 15,891
+route-6 (detailed)   11b531a     3      detailed route --             --        --        0      0                 15,891
 ===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the

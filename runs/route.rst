@@ -313,3 +313,21 @@ On the global-route database, with placement parasitics, shift hold at the
 fast corner alone reads +9.93 ps (no endpoint under zero), against 70
 endpoints under zero on route-5's. The 767 buffers cost 56 um2 and did not
 move func setup.
+
+Detailed routing of route-6 (eight threads) converged in eight passes and
+39 min 28 s of wall time (4 h 49 min of processor time; route-5 took
+1 h 28 min of wall time on an earlier machine), with no violation left and
+no antenna violation.
+
+=========  ======================  ============
+Pass       route-6 violations      route-6 time
+=========  ======================  ============
+0          20,435                  10:46
+1          2,260                   11:59
+2          1,721                   8:32
+3          51                      5:06
+4          10                      0:19
+5          9                       0:07
+6          9                       0:07
+7          0                       2:28
+=========  ======================  ============
