@@ -136,12 +136,60 @@ if {$step eq "swap"} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold repair, with incremental routing of the nets it touches
+# Max slew on the extracted wires
+# ----------------------------------------------------------------------------
+# The placement and tree stages repair slew on estimated wires. A long
+# high-fanout net can still pass the Liberty limit (320 ps) on its extracted
+# wires: in route-6 a select line of 74 loads on one BUFx10 reached 321 ps at
+# FF on its farthest loads, although its driver's output slew was 16 ps.
+# repair_design leaves such a net alone, since it judges the wire by its own
+# estimate. Each signal net with loads above the target below gets one
+# buffer at the centre of those loads, driving them. The target leaves 30 ps
+# for the change of the wires after the route.
+set slew_target 290.0
+
+# Load pins over the target, by net. The timer's report is read line by line,
+# and its count must equal the timer's own count of violations.
+proc slew_violations {target} {
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set count [sta::max_slew_violation_count]
+  set parsed 0
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)$} $line -> name]} continue
+    incr parsed
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {[llength $pin] != 1} { error "slew report names an unknown pin: $line" }
+    if {[get_property $pin direction] ne "input"} { error "slew over the target at a driver: $line" }
+    set net [get_nets -of_objects $pin]
+    dict lappend nets [get_full_name $net] $pin
+  }
+  if {$parsed != $count} { error "slew report: $parsed violations read, the timer counts $count" }
+  return $nets
+}
+
+set slew_nets [slew_violations $slew_target]
+# Tie cells drive constants, whose slew does not matter
+foreach name [dict keys $slew_nets] {
+  set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+  if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    puts "slew over ${slew_target} ps on constant net $name ([llength [dict get $slew_nets $name]] loads), left alone"
+    set slew_nets [dict remove $slew_nets $name]
+  }
+}
+puts "nets with loads over the slew target of $slew_target ps: [dict size $slew_nets]"
+
+# ----------------------------------------------------------------------------
+# Slew and hold repair, with incremental routing of the nets they touch
 # ----------------------------------------------------------------------------
 # Hold under 5 ps, the allowance for timing the block flat at the top, is
 # repaired to the full margin. Above it the database is left as routed.
 set hold_worst [sta::worst_slack -min]
-if {$hold_worst < 5.0} {
+if {$hold_worst < 5.0 || [dict size $slew_nets]} {
   remove_fillers
 
   # Only new and moved cells move, and only their nets are routed again
@@ -156,7 +204,29 @@ if {$hold_worst < 5.0} {
   set_global_routing_layer_adjustment M4 0.3
   set_global_routing_layer_adjustment M5-M7 0.15
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  dict for {name pins} $slew_nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set loc [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [lindex $loc 0]}]
+      set y [expr {$y + [lindex $loc 1]}]
+    }
+    set x [expr {$x / [llength $pins] / $dbu}]
+    set y [expr {$y / [llength $pins] / $dbu}]
+    incr index
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_${tag}_slew_$index -net_name eco_${tag}_slew_net_$index
+    puts [format "slew: net %s, %d loads over %.0f ps moved to a buffer at (%.2f, %.2f) um" \
+      $name [llength $pins] $slew_target $x $y]
+  }
+
+  if {$hold_worst < 5.0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -243,7 +313,7 @@ if {$hold_worst < 5.0} {
     error "$violations routing violations remain after the ECO route"
   }
 } else {
-  puts [format "hold WNS %.2f ps meets the margin, so no cell is added" $hold_worst]
+  puts [format "hold WNS %.2f ps meets the margin and no load is over the slew target, so no cell is added" $hold_worst]
 }
 
 # ----------------------------------------------------------------------------
