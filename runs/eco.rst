@@ -143,3 +143,45 @@ written ``eco.odb``, and route-5 has no GDS and no sign-off run yet.
 DRT-1231 stopped three of the three ECO routes of route-4 and route-5, each
 time on a scan-enable pin (SE) of a flop that no change touched. Its cause
 was not found; each restart costs one more detailed route (25 to 40 min).
+
+route-6 ECO (eco-3)
+===================
+
+The ECO stage on route-6's routed database (commit 11b531a, eight
+threads). The clock-tree stage of route-6 had already repaired shift hold
+on placement parasitics, so the shift round had far less to do than in
+eco-2:
+
+==================================  ===============  ===============
+Figure                              route-5 (eco-2)  route-6 (eco-3)
+==================================  ===============  ===============
+SS setup WNS (both corners loaded)  +23.02 ps        +23.16 ps
+FF hold WNS, func, FF alone         +2.68 ps         +2.68 ps
+func hold buffers                   55               42
+FF hold WNS, shift, FF alone        -46.96 ps        -12.06 ps
+shift hold TNS                      -552.56 ps       -15.44 ps
+shift hold buffers                  148              86
+shift instances changed, nets       837, 1,619       203, 406
+==================================  ===============  ===============
+
+Func round. The first attempt stopped in its second pass on DRT-1231 at
+``u_array.g_lane[0].u_lane.real_real[18]/SE``, the same pin as in eco-2's
+func round, on a database whose tree stage had added 767 buffers since.
+Nothing within 3 um of that flop changed. The second attempt, with that
+pin's net rerouted too, ended clean in five passes (198, 100, 103, 2 and 0
+violations, 20 min 30 s).
+
+Shift round. Routed clean at the first attempt in four passes (281, 64, 63
+and 0 violations, 18 min 51 s). The flow's final timing, each mode and
+corner in a session of its own with the final SPEF:
+
+.. code-block:: text
+
+   func  fast  setup WNS    259.15 ps  TNS        0.00 ps  hold WNS      8.93 ps  TNS        0.00 ps
+   func  slow  setup WNS     23.19 ps  TNS        0.00 ps  hold WNS     31.12 ps  TNS        0.00 ps
+   shift fast  setup WNS    241.64 ps  TNS        0.00 ps  hold WNS      8.93 ps  TNS        0.00 ps
+   shift slow  setup WNS     49.05 ps  TNS        0.00 ps  hold WNS     29.56 ps  TNS        0.00 ps
+
+The sign-off run on this database (signoff-2, ``runs/signoff.rst``) passed
+slack and drc, and failed electrical on six loads of one net over the
+slew limit at FF (321.3 ps against 320).

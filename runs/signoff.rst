@@ -1,6 +1,9 @@
-===========================
-Whole Sign-off Run signoff-1
-===========================
+=====================
+Whole Sign-off Runs
+=====================
+
+signoff-1
+=========
 
 signoff-1 is ``signoff run signoff/rcal.toml -j 8 --record`` on the routed,
 ECO-repaired and filled database of route-4 (ECO at commit f7049be). It
@@ -43,3 +46,51 @@ are wider than 640 nm. Neither was fixed in this run. The own checks of
 ``make signoff`` (skew per domain, SLVT share, port timing, floorplan,
 scan shift on the final netlist and the four-state reset check) were not
 run on this database.
+
+
+signoff-2
+=========
+
+signoff-2 is ``signoff run signoff/rcal.toml -j 12 --record`` on the
+routed, ECO-repaired (eco-3) and filled database of route-6, all at commit
+11b531a. The pending list was empty. It took 10 minutes and ended in SIGNOFF FAIL on
+one check; every other check passed, drc and slack among them.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 122 s
+         fail slew/func/FF: 6 pins over; worst _118033_/A2 0.3213 ns (at most 0.32), _118032_/B 0.3213 ns (at most 0.32)
+         fail slew/shift/FF: 6 pins over; worst _118033_/A2 0.3213 ns (at most 0.32), _118032_/B 0.3213 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 123 s
+   PASS  drc          3 of 3 items passed, 556 s
+         note: the deck ran on 59 of the die's 294 windows; --seed draws others
+         note: 38298 markers lie in 16 rules that stock blocks break too, and are not judged
+
+==========================  ===============  ===============
+Figure                      signoff-1        signoff-2
+==========================  ===============  ===============
+Setup slack (func, SS)      +16.75 ps        +23.19 ps
+Hold slack, func            met              +8.93 ps (FF)
+Hold slack, shift           -57.53 ps (SS)   +8.93 ps (FF)
+Clock skew                  75.9 ps          78.0 ps
+Clock latency               276.5 ps         277.1 ps
+Port skew                   37.3 ps          36.5 ps
+Clock-pin slew              23.0 ps          22.6 ps
+Power                       53.27 mW         53.31 mW
+Static IR drop              1.27% (8.9 mV)   1.28% (8.9 mV)
+Cell area                   11,493 um2       11,566 um2
+Wire length                 380,674 um       383,504 um
+DRC markers judged          7,976            0
+==========================  ===============  ===============
+
+The six pins over the slew limit are loads of one net, ``net10341``, a
+select line of the capture buffer's read-data multiplexers with 74 loads
+on one BUFx10 repair buffer (``place10341``). The flow's own timer, with
+the final SPEF at FF, gives the same 321.29 ps at ``_118033_/A2``; the
+driver's output slew is 16 ps, and the rest is the resistance of the
+extracted wire (6.9 kOhm summed over the net's tree). At SS the same pin
+reads 305.8 ps. repair_design, run on that database with the SPEF, found
+the net but inserted nothing, since it judges wires by its own estimate.
+Swapping the driver for its SLVT twin would leave 319.0 ps, 1 ps under the
+limit. The ECO's hold rounds now split such nets instead (``runs/eco.rst``,
+eco-3).
