@@ -11,25 +11,22 @@ with half- and quarter-rate clocks divided on the block, an asynchronous
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed and filled database of run route-4 after the ECO.
+The picture is the routed and filled database of run route-6 after its ECO
+(eco-3, commit `11b531a`).
 
-The design is **not signed off**. It has been placed, given its clock trees,
-routed without a violation, repaired for hold by a routed ECO, filled and
-streamed to GDS (place-4, cts-5, route-4 at commit `35a92b7`, ECO at
-`f7049be`), and has been through one whole sign-off run (run signoff-1,
-`runs/signoff.rst`). That run left two open items: hold in the shift mode
-(-57.5 ps at SS on scan paths) and DRC markers in the power grid's M6 and V6
-shapes. Run route-5 (commit `a3d90fe` and later) takes both on: a power
-grid with wider via cut pitches and shorter M6 pads, scan chains ordered by
-clock tree, and a second hold ECO round in the shift mode. It routed with no
-violation (`runs/route.rst`), and its ECO repaired func hold and routed
-clean (55 buffers). The ECO's shift round (148 buffers, shift hold -46.96 ps
-at FF before repair) stopped once on DRT-1231 and had not finished its
-second route, so route-5 has no GDS and no sign-off run yet
-(`runs/eco.rst`). The figures below are those of route-4 and signoff-1
-unless a row names route-5. Each figure below names the run in `runs/` that
-produced it, and the run table there gives each run's commit. The RTL has
-not changed since `be363ae`.
+The design is **not signed off**. Run route-6 (commit `11b531a`) took the
+frozen RTL from synthesis to GDS: a power grid with via cut pitches for the
+DRC deck, scan chains ordered by clock tree, shift hold repaired at the
+clock tree, detailed routing with no violation, and a routed hold ECO in
+both modes. The whole sign-off run on it, signoff-2 (`runs/signoff.rst`),
+passed every check but one: drc, lvs, slack in both modes at SS, TT and FF
+(setup +23.19 ps, hold +8.93 ps), clocks, power and IR drop all pass. The
+open item is electrical: six loads of one 74-load select line read 321.3 ps
+of slew at FF, against 320 ps. The ECO now splits such nets on their
+extracted wires (commit `096b53a` and later, run eco-4), and that run and its
+sign-off had not ended when this page was written. Each figure below names
+the run in `runs/` that produced it, and the run table there gives each
+run's commit. The RTL has not changed since `be363ae`.
 
 ## Targets and results
 
@@ -41,21 +38,26 @@ not changed since `be363ae`.
 | Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | bench test=workload | closed |
 | Four-state reset check | no unknown control output | passes | tests/xprop | closed |
 | Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the placed database | scan-shift | closed for placement |
-| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-1 | closed |
+| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-2 | closed |
 | Cells | about 50,000 (limit 100,000) | 81,099 after synthesis | synth-lanes | open: above the estimate |
 | Placed setup, clk_ref | within 5% (-51 ps) | -0.35 ps (TNS -0.35 ps) | place-4 | closed |
 | Setup and hold after the clock tree, placement parasitics | slack at least 0 | SS setup +5.11 ps, hold +29.87 ps; FF hold +10.14 ps (each corner in a session of its own) | cts-4 | closed for this stage |
 | Global routing on the narrowed via stacks | no overflow | 0 overflow, 19.5% usage; setup -11.46 ps after repair on global-route parasitics | route-4 | closed |
 | Global routing, route-5 grid and scan order | no overflow | 0 overflow, 19.74% usage; setup -3.39 ps after repair | route-5 | closed |
+| Shift hold at the clock tree | slack at least 0 | FF shift hold -37.63 ps repaired to +9.93 ps (767 buffers), func setup unchanged at -1.25 ps | cts-7 | closed for this stage |
+| Global routing, route-6 | no overflow | 0 overflow, 19.76% usage; setup -3.34 ps after repair | route-6 | closed |
+| Detailed routing, route-6 | no violation | 0 violations after eight passes (39 min) | route-6 | closed |
 | Detailed routing, route-5 | no violation | 0 violations after seven passes (1 h 28 min) | route-5 | closed |
 | Detailed routing | no violation | 0 violations after seven passes (1 h 20 min); route-2 and route-3 were stopped at 7,854 and 7,710 | route-4 | closed |
 | Setup and hold on extracted parasitics, flow's own timing | slack at least 0 | SS setup +16.73 ps; FF hold +3.90 ps at the fast corner alone before the hold ECO, which then inserted 76 hold buffers | route-4 (eco stage) | closed for func |
-| Setup and hold, both modes, SS and FF, extracted | slack at least 0 | func: setup +16.75 ps, hold met at SS, TT and FF; shift: hold -57.5 ps (SS), -52.0 ps (FF) on 318 scan endpoints | signoff-1 | open (shift hold) |
-| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 75.9 ps, latency 276.5 ps, port skew 37.3 ps, clock-pin slew 23.0 ps; own script (`make clock_report`) on route-4's final database: skew at most 51.4 ps at SS and 37.6 ps at FF, insertion at most 304.6 ps, mean insertions within 35.5 ps (SS) and 21.1 ps (FF), all pass | signoff-1, route-4 | closed for route-4; not yet run on route-5 |
+| Setup and hold, both modes, SS and FF, extracted | slack at least 0 | func setup +23.19 ps (SS); hold +8.93 ps at FF in both modes, met at SS, TT and FF (signoff-1: shift hold -57.5 ps) | signoff-2 | closed |
+| Max slew, extracted | at most 320 ps | 321.3 ps at FF on six loads of one select line (`net10341`), both modes | signoff-2 | open (ECO split in run eco-4) |
+| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 78.0 ps, latency 277.1 ps, port skew 36.5 ps, clock-pin slew 22.6 ps (signoff-2); own script (`make clock_report`) on route-4's final database: skew at most 51.4 ps at SS and 37.6 ps at FF, insertion at most 304.6 ps, mean insertions within 35.5 ps (SS) and 21.1 ps (FF), all pass | signoff-2, route-4 | closed by sign-off; own script not yet run on route-6 |
 | SLVT share | at most 32% | 5.2% of 84,979 cells on the clock-tree database of cts-2 (scripts/slvt_share.py) | cts-2 | open until routed |
 | Outline | 3:2, 54% starting utilization | 205.96 x 137.16 um core (1.50:1), 54.0% | place-4 | closed |
-| Static IR drop | 3% per rail | 1.27% (8.9 mV) at 53.3 mW | signoff-1 | closed |
-| DRC, LVS, antennas | no marker | LVS and antennas pass; DRC: 49 M6.W.2 and 7,927 V6.S.1-2-3 markers in the power grid | signoff-1 | open (DRC) |
+| Static IR drop | 3% per rail | 1.28% (8.9 mV) at 53.3 mW | signoff-2 | closed |
+| DRC, LVS, antennas | no marker | DRC: 0 judged markers (signoff-1: 7,976 in the power grid); LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-2 | closed |
+| Power grid alone through the DRC deck | no marker | 3 of 3 items pass on four draws of 59 windows (`make grid_drc`) | route-6 | closed |
 | CI time | about 20 minutes | 16.6 minutes from a fresh clone with an empty HOME, function checks and flow side by side | CI rehearsal at `c277611` | closed |
 
 Open items of the sign-off command are listed in `signoff/pending`.
@@ -73,14 +75,16 @@ Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst
 - The lane accumulators' 32-bit adders are ripple carry chains and meet timing
   only with SLVT cells. They were the worst setup paths at global route.
   After extraction of route-4 the worst setup slack at SS was +16.73 ps.
-- Every ECO route so far (three of three) stopped once on DRT-1231, on the
-  scan-enable pin of a flop that no change touched. The stage restarts the
-  session with that pin's net rerouted, which costs a detailed route each
-  time; the cause was not found.
-- The power grid's new cut pitches and pad heights were checked on the via
-  definitions only; the DRC deck has not run on them.
-- The retry of the shift-mode hold ECO has not finished, so the chain order
-  and the shift repair are not yet measured by the sign-off command.
+- Of the five ECO routes so far, four stopped once on DRT-1231, on the
+  scan-enable pin of a flop that no change touched; the func rounds of
+  route-5 and route-6 stopped on the same pin. The stage restarts the
+  session with that pin's net rerouted, which costs a detailed route (about
+  20 minutes) each time; the cause was not found.
+- Clock skew at sign-off is 78.0 ps against the limit of 80 ps
+  (signoff-2), so a change of the tree has 2 ps to spare.
+- The grid-only DRC (`make grid_drc`) fails for as long as the pending
+  list holds a row for drc, since the sign-off command then asks for the
+  row's removal; the deck's own items pass.
 - The register-file and SRAM views are the kit's fake macros, with the
   project's own simulation models.
 
