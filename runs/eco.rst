@@ -185,3 +185,47 @@ corner in a session of its own with the final SPEF:
 The sign-off run on this database (signoff-2, ``runs/signoff.rst``) passed
 slack and drc, and failed electrical on six loads of one net over the
 slew limit at FF (321.3 ps against 320).
+
+Slew split (eco-4)
+==================
+
+signoff-2 failed max slew at FF on six loads of ``net10341`` (see
+``runs/signoff.rst``). Each hold round of the ECO now first reads the
+timer's max-slew violators against a target of 290 ps on the extracted
+wires (``report_check_types -max_slew -violators``, whose line count must
+equal the timer's own violation count), leaves nets driven by tie cells
+alone, and gives every other such net one BUFx6f at the centre of the
+loads over the target, driving them (commit 096b53a). eco-4 is the ECO
+stage again on route-6's routed database with that change:
+
+==================================  ===============  ===============
+Figure                              eco-3            eco-4
+==================================  ===============  ===============
+nets split for slew (func round)    --               3 (37, 14, 8 loads)
+func hold buffers                   42               121
+func round, second attempt          5 passes, 20:30  5 passes, 16:07
+nets over 290 ps in the shift round --               0
+FF shift hold WNS before repair     -12.06 ps        -12.19 ps
+shift hold buffers                  86               102
+shift round                         4 passes, 18:51  4 passes, 16:17
+design area after the ECO           --               15,915 um2
+==================================  ===============  ===============
+
+The split nets were ``net10341``, ``net11712`` and ``net11639``, three
+select lines of the capture buffer's read-data multiplexers; a tie net of
+192 loads (128 over the target) was left alone. The func round's hold
+repair added 79 more buffers than in eco-3: the split nets' new wires have
+no extracted parasitics in that session, so the paths through their loads
+read faster there than they will be once routed. The func round again
+stopped once on DRT-1231 at ``u_array.g_lane[0].u_lane.real_real[18]/SE``
+and was clean at the second attempt (317, 122, 113, 2 and 0 violations).
+The shift round, on the extraction of the func round's result, found no
+load over 290 ps and routed clean at the first attempt (254, 70, 64 and 0
+violations). The flow's final timing:
+
+.. code-block:: text
+
+   func  fast  setup WNS    259.08 ps  TNS        0.00 ps  hold WNS      9.05 ps  TNS        0.00 ps
+   func  slow  setup WNS     23.18 ps  TNS        0.00 ps  hold WNS     31.12 ps  TNS        0.00 ps
+   shift fast  setup WNS    241.84 ps  TNS        0.00 ps  hold WNS      9.01 ps  TNS        0.00 ps
+   shift slow  setup WNS     49.84 ps  TNS        0.00 ps  hold WNS     29.32 ps  TNS        0.00 ps

@@ -94,3 +94,48 @@ the net but inserted nothing, since it judges wires by its own estimate.
 Swapping the driver for its SLVT twin would leave 319.0 ps, 1 ps under the
 limit. The ECO's hold rounds now split such nets instead (``runs/eco.rst``,
 eco-3).
+
+signoff-3
+=========
+
+signoff-3 is ``signoff run signoff/rcal.toml -j 12 --record`` on route-6
+after the ECO with the slew split (eco-4, commit 096b53a), with an empty
+pending list. It took 11 minutes and ended in **SIGNOFF PASS**: 28 checks
+passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 146 s
+   PASS  slack        36 of 36 items passed, 149 s
+   PASS  clocks       22 of 22 items passed, 328 s
+   PASS  drc          3 of 3 items passed, 615 s
+   PASS  mutants      2 of 2 items passed, 665 s
+   SIGNOFF PASS rcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ===============  ===============
+Figure                      signoff-2        signoff-3
+==========================  ===============  ===============
+Setup slack (func, SS)      +23.19 ps        +23.18 ps
+Hold slack (both modes)     +8.93 ps (FF)    +9.01 ps (FF)
+Worst max slew (FF)         321.3 ps         272.7 ps
+Clock skew                  78.0 ps          78.0 ps
+Clock latency               277.1 ps         277.1 ps
+Port skew                   36.5 ps          36.4 ps
+Clock-pin slew              22.6 ps          22.6 ps
+Power                       53.31 mW         53.31 mW
+Static IR drop              1.28% (8.9 mV)   1.28% (8.9 mV)
+Cell area                   11,566 um2       11,566 um2
+Wire length                 383,504 um       383,524 um
+DRC markers judged          0                0
+==========================  ===============  ===============
+
+Notes the command printed and that stand as written: paths through the
+SRAM and register-file macros are estimates, since their views are typical
+only; one set of RC rules serves SS and FF; the DRC deck ran on 59 of the
+die's 294 windows; the macros are black boxes taken as their LEF pins;
+the exception at ``constraints/rcal_func.sdc`` line 108 needs the
+project's own proof or assertion. That exception is the false path to the
+scan flops' SI pins in mode func; its proof, from the scan cell's function
+with ``scan_en`` held at 0, is in the specification, section 9 (Timing
+budgets).

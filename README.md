@@ -12,21 +12,20 @@ with half- and quarter-rate clocks divided on the block, an asynchronous
 ![Routed layout](runs/final.png)
 
 The picture is the routed and filled database of run route-6 after its ECO
-(eco-3, commit `11b531a`).
+(eco-4, commit `096b53a`).
 
-The design is **not signed off**. Run route-6 (commit `11b531a`) took the
-frozen RTL from synthesis to GDS: a power grid with via cut pitches for the
-DRC deck, scan chains ordered by clock tree, shift hold repaired at the
-clock tree, detailed routing with no violation, and a routed hold ECO in
-both modes. The whole sign-off run on it, signoff-2 (`runs/signoff.rst`),
-passed every check but one: drc, lvs, slack in both modes at SS, TT and FF
-(setup +23.19 ps, hold +8.93 ps), clocks, power and IR drop all pass. The
-open item is electrical: six loads of one 74-load select line read 321.3 ps
-of slew at FF, against 320 ps. The ECO now splits such nets on their
-extracted wires (commit `096b53a` and later, run eco-4), and that run and its
-sign-off had not ended when this page was written. Each figure below names
-the run in `runs/` that produced it, and the run table there gives each
-run's commit. The RTL has not changed since `be363ae`.
+The design is **signed off**: the whole sign-off run signoff-3
+(`runs/signoff.rst`) ended in SIGNOFF PASS on the routed, ECO-repaired and
+filled database of run route-6 at commit `096b53a`, with an empty pending
+list. Route-6 took the frozen RTL from synthesis to GDS: a power grid with
+via cut pitches for the DRC deck, scan chains ordered by clock tree, shift
+hold repaired at the clock tree, detailed routing with no violation, and a
+routed ECO that splits nets over 290 ps of slew on their extracted wires
+and repairs hold in both modes. At sign-off, setup slack is +23.18 ps (func,
+SS), hold slack +9.01 ps (FF, both modes), the worst slew 272.7 ps, clock
+skew 78.0 ps, and DRC finds no judged marker. Each figure below names the
+run in `runs/` that produced it, and the run table there gives each run's
+commit. The RTL has not changed since `be363ae`.
 
 ## Targets and results
 
@@ -37,8 +36,8 @@ run's commit. The RTL has not changed since `be363ae`.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | function | closed |
 | Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | bench test=workload | closed |
 | Four-state reset check | no unknown control output | passes | tests/xprop | closed |
-| Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the placed database | scan-shift | closed for placement |
-| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-2 | closed |
+| Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the placed database and on the final database of eco-4 (`make final_scan_check`) | scan-shift, eco-4 | closed |
+| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-3 | closed |
 | Cells | about 50,000 (limit 100,000) | 81,099 after synthesis | synth-lanes | open: above the estimate |
 | Placed setup, clk_ref | within 5% (-51 ps) | -0.35 ps (TNS -0.35 ps) | place-4 | closed |
 | Setup and hold after the clock tree, placement parasitics | slack at least 0 | SS setup +5.11 ps, hold +29.87 ps; FF hold +10.14 ps (each corner in a session of its own) | cts-4 | closed for this stage |
@@ -50,13 +49,13 @@ run's commit. The RTL has not changed since `be363ae`.
 | Detailed routing, route-5 | no violation | 0 violations after seven passes (1 h 28 min) | route-5 | closed |
 | Detailed routing | no violation | 0 violations after seven passes (1 h 20 min); route-2 and route-3 were stopped at 7,854 and 7,710 | route-4 | closed |
 | Setup and hold on extracted parasitics, flow's own timing | slack at least 0 | SS setup +16.73 ps; FF hold +3.90 ps at the fast corner alone before the hold ECO, which then inserted 76 hold buffers | route-4 (eco stage) | closed for func |
-| Setup and hold, both modes, SS and FF, extracted | slack at least 0 | func setup +23.19 ps (SS); hold +8.93 ps at FF in both modes, met at SS, TT and FF (signoff-1: shift hold -57.5 ps) | signoff-2 | closed |
-| Max slew, extracted | at most 320 ps | 321.3 ps at FF on six loads of one select line (`net10341`), both modes | signoff-2 | open (ECO split in run eco-4) |
-| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 78.0 ps, latency 277.1 ps, port skew 36.5 ps, clock-pin slew 22.6 ps (signoff-2); own script (`make clock_report`) on route-4's final database: skew at most 51.4 ps at SS and 37.6 ps at FF, insertion at most 304.6 ps, mean insertions within 35.5 ps (SS) and 21.1 ps (FF), all pass | signoff-2, route-4 | closed by sign-off; own script not yet run on route-6 |
-| SLVT share | at most 32% | 5.2% of 84,979 cells on the clock-tree database of cts-2 (scripts/slvt_share.py) | cts-2 | open until routed |
+| Setup and hold, both modes, SS and FF, extracted | slack at least 0 | func setup +23.18 ps (SS); hold +9.01 ps at FF in both modes, met at SS, TT and FF (signoff-1: shift hold -57.5 ps) | signoff-3 | closed |
+| Max slew, extracted | at most 320 ps | 272.7 ps at FF after the ECO split three select lines (signoff-2: 321.3 ps on six loads of `net10341`) | signoff-3 | closed |
+| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 78.0 ps, latency 277.1 ps, port skew 36.4 ps, clock-pin slew 22.6 ps (signoff-3); own script (`make clock_report`) on route-4's final database: skew at most 51.4 ps at SS and 37.6 ps at FF, insertion at most 304.6 ps, mean insertions within 35.5 ps (SS) and 21.1 ps (FF), all pass | signoff-3, route-4 | closed by sign-off; own script not yet run on route-6 |
+| SLVT share | at most 32% | 5.5% of 85,026 cells in the final netlist of eco-4 (`make slvt_share`) | eco-4 | closed |
 | Outline | 3:2, 54% starting utilization | 205.96 x 137.16 um core (1.50:1), 54.0% | place-4 | closed |
-| Static IR drop | 3% per rail | 1.28% (8.9 mV) at 53.3 mW | signoff-2 | closed |
-| DRC, LVS, antennas | no marker | DRC: 0 judged markers (signoff-1: 7,976 in the power grid); LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-2 | closed |
+| Static IR drop | 3% per rail | 1.28% (8.9 mV) at 53.3 mW | signoff-3 | closed |
+| DRC, LVS, antennas | no marker | DRC: 0 judged markers (signoff-1: 7,976 in the power grid); LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-3 | closed |
 | Power grid alone through the DRC deck | no marker | 3 of 3 items pass on four draws of 59 windows (`make grid_drc`) | route-6 | closed |
 | CI time | about 20 minutes | 16.6 minutes from a fresh clone with an empty HOME, function checks and flow side by side | CI rehearsal at `c277611` | closed |
 
@@ -81,10 +80,11 @@ Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst
   session with that pin's net rerouted, which costs a detailed route (about
   20 minutes) each time; the cause was not found.
 - Clock skew at sign-off is 78.0 ps against the limit of 80 ps
-  (signoff-2), so a change of the tree has 2 ps to spare.
-- The grid-only DRC (`make grid_drc`) fails for as long as the pending
-  list holds a row for drc, since the sign-off command then asks for the
-  row's removal; the deck's own items pass.
+  (signoff-3), so a change of the tree has 2 ps to spare.
+- The ECO's func round repairs hold before the wires of the nets it split
+  for slew are extracted, so it reads the paths through those loads as
+  faster than they are; it added 121 hold buffers where eco-3, without
+  the split, added 42.
 - The register-file and SRAM views are the kit's fake macros, with the
   project's own simulation models.
 
