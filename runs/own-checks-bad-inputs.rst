@@ -253,3 +253,15 @@ The clock report and the port report name the domain or the port group and
 the kind of miss, not the register or port, so the cause of a miss must be
 found with ``report_checks``. The buffers of sections 3 and 5 were not
 legalized, which neither timing check looks at.
+
+ECO slew report reader
+======================
+
+The ECO reads the timer's max-slew violators line by line
+(``slew_violations`` in ``flow/scripts/eco.tcl``) and stops when the count
+of lines it read differs from the timer's own count. In an OpenROAD session
+on route-6's ``eco_swap.odb`` with ``route.spef`` at FF, the procedure
+(copied out of ``eco.tcl`` into a scratch script, not committed) returned 4
+nets at a target of 290 ps. With ``report_check_types`` replaced by a
+procedure that printed only the report's title, the same call stopped with
+``slew report: 0 violations read, the timer counts 187``.

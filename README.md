@@ -51,7 +51,8 @@ commit. The RTL has not changed since `be363ae`.
 | Setup and hold on extracted parasitics, flow's own timing | slack at least 0 | SS setup +16.73 ps; FF hold +3.90 ps at the fast corner alone before the hold ECO, which then inserted 76 hold buffers | route-4 (eco stage) | closed for func |
 | Setup and hold, both modes, SS and FF, extracted | slack at least 0 | func setup +23.18 ps (SS); hold +9.01 ps at FF in both modes, met at SS, TT and FF (signoff-1: shift hold -57.5 ps) | signoff-3 | closed |
 | Max slew, extracted | at most 320 ps | 272.7 ps at FF after the ECO split three select lines (signoff-2: 321.3 ps on six loads of `net10341`) | signoff-3 | closed |
-| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 78.0 ps, latency 277.1 ps, port skew 36.4 ps, clock-pin slew 22.6 ps (signoff-3); own script (`make clock_report`) on route-4's final database: skew at most 51.4 ps at SS and 37.6 ps at FF, insertion at most 304.6 ps, mean insertions within 35.5 ps (SS) and 21.1 ps (FF), all pass | signoff-3, route-4 | closed by sign-off; own script not yet run on route-6 |
+| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 78.0 ps, latency 277.1 ps, port skew 36.4 ps, clock-pin slew 22.6 ps (signoff-3); own script (`make clock_report`) on the final database of eco-4: skew at most 49.0 ps at SS and 37.0 ps at FF, insertion at most 306.5 ps, mean insertions within 35.8 ps (SS) and 21.5 ps (FF), all pass | signoff-3, eco-4 | closed |
+| Port budgets per group | each group within its budget at SS and FF | every group passes (`make port_timing`), e.g. tap inputs setup 453.3 ps, hold 20.6 ps at FF | eco-4 | closed |
 | SLVT share | at most 32% | 5.5% of 85,026 cells in the final netlist of eco-4 (`make slvt_share`) | eco-4 | closed |
 | Outline | 3:2, 54% starting utilization | 205.96 x 137.16 um core (1.50:1), 54.0% | place-4 | closed |
 | Static IR drop | 3% per rail | 1.28% (8.9 mV) at 53.3 mW | signoff-3 | closed |
