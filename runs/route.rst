@@ -286,8 +286,9 @@ macro grids and the macros' outlines) and runs the sign-off command's
 die's 294 windows, and three more draws of 59 windows (``--seed`` 2, 3
 and 4) passed as well. All 30,399 markers lay in the six rules that stock
 blocks break too (M8.W.2 and the V2 to V7 ``AUX.2`` rules). The target
-itself ends in a failure as long as the pending list holds the row for
-``drc``, since the command then asks for the row's removal.
+ended in a failure while the pending list held the row for ``drc``, since
+the command then asks for the row's removal; with the list empty after
+signoff-3, ``make grid_drc`` passed (3 of 3 items).
 
 Shift hold at the clock tree. The clock-tree stage now repairs hold in
 mode shift too, at the fast corner alone and with the clock gates' arcs

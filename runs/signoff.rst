@@ -139,3 +139,17 @@ project's own proof or assertion. That exception is the false path to the
 scan flops' SI pins in mode func; its proof, from the scan cell's function
 with ``scan_en`` held at 0, is in the specification, section 9 (Timing
 budgets).
+
+Worst path of each mode, corner and check in signoff-3, read from the
+command's timing reports (``build/signoff/rcal/timing/MODE/CORNER``):
+
+.. code-block:: text
+
+   func  SS setup   +23.2 ps  u_array.g_lane[1].u_lane.product_real[0] -> u_array.g_lane[1].u_lane.sum_real[29]   (lane adder)
+   func  SS hold    +31.1 ps  ring_in_data[25] -> u_ring.out_data[25]                                              (ring port)
+   func  FF setup  +259.1 ps  rst_n -> u_rst_ref.meta_n                                                            (reset input)
+   func  FF hold     +9.1 ps  u_array.buffer_read -> u_buffer.g_slice[2].u_sram.u_macro                            (SRAM input)
+   shift SS setup   +49.8 ps  rst_n -> u_rst_ref.meta_n                                                            (reset input)
+   shift SS hold    +29.3 ps  u_engine.entry_imag[12] -> u_engine.vector[0][268]                                   (scan step)
+   shift FF setup  +241.8 ps  rst_n -> u_rst_ref.meta_n                                                            (reset input)
+   shift FF hold     +9.0 ps  u_engine.entry_imag[12] -> u_engine.vector[0][268]                                   (scan step)
