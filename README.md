@@ -58,9 +58,9 @@ commit. The RTL has not changed since `be363ae`.
 | Static IR drop | 3% per rail | 1.28% (8.9 mV) at 53.3 mW | signoff-3 | closed |
 | DRC, LVS, antennas | no marker | DRC: 0 judged markers (signoff-1: 7,976 in the power grid); LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-3 | closed |
 | Power grid alone through the DRC deck | no marker | 3 of 3 items pass on four draws of 59 windows (`make grid_drc`) | route-6 | closed |
-| CI time | about 20 minutes | 16.6 minutes from a fresh clone with an empty HOME, function checks and flow side by side | CI rehearsal at `c277611` | closed |
+| CI time | about 20 minutes | 8.0 minutes from a fresh clone with an empty HOME, function checks and flow side by side (16.6 minutes at `c277611` on an earlier machine) | CI rehearsal at `ccd0209` | closed |
 
-Open items of the sign-off command are listed in `signoff/pending`.
+Open items of the sign-off command would be listed in `signoff/pending`, which is empty since signoff-3.
 
 Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst`,
 `runs/xprop-bad-input.rst`, `runs/scan-shift.rst`).
@@ -122,17 +122,22 @@ It runs the model tests, the bench with coverage and mutants through the
 sign-off command, the four-state reset check, and the flow through
 placement with the floorplan and scan check, the scan shift simulation and
 `signoff run --early` on the placed database. The function checks and the
-flow run side by side (three make jobs). A run from a fresh clone took 16.6
-minutes (about 29 in sequence). `build/` holds every output and can be a link to a cache
+flow run side by side (three make jobs). A run from a fresh clone took 8.0
+minutes at `ccd0209` (16.6 minutes at `c277611` on an earlier machine). `build/` holds every output and can be a link to a cache
 folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish`, `make views`
-(hand-off Liberty per corner), `make backend_checks`, and `make signoff`,
+(hand-off Liberty per corner), `make grid_drc` (the power grid alone through
+the sign-off DRC, right after the grid stage), `make backend_checks`, and
+`make signoff`,
 which rebuilds everything to GDS, runs every own check (skew and insertion,
 SLVT share, port timing, floorplan, scan shift, four-state reset) and then the
 whole sign-off, and fails if any of them failed. Each stage reruns only when
-the content of its inputs changes.
+the content of its inputs changes. In route-6, at four threads to placement
+and eight after, synthesis to detailed route took about 65 minutes, the ECO
+about an hour (one restart on DRT-1231 included), and the sign-off run 11
+minutes.
 
 ## RTL freeze
 
