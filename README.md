@@ -75,11 +75,15 @@ Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst
 - The lane accumulators' 32-bit adders are ripple carry chains and meet timing
   only with SLVT cells. They were the worst setup paths at global route.
   After extraction of route-4 the worst setup slack at SS was +16.73 ps.
-- Of the five ECO routes so far, four stopped once on DRT-1231, on the
-  scan-enable pin of a flop that no change touched; the func rounds of
-  route-5 and route-6 stopped on the same pin. The stage restarts the
-  session with that pin's net rerouted, which costs a detailed route (about
-  20 minutes) each time; the cause was not found.
+- Of the seven ECO routes so far, five stopped once on DRT-1231, on the
+  scan-enable pin of a flop that no change touched. The three func rounds
+  of route-5 and route-6 all stopped on the same pin; both shift rounds of
+  route-6 routed at the first attempt. The stage restarts the session with
+  that pin's net rerouted, which costs a detailed route (about 20 minutes)
+  each time; the cause was not found.
+- The sign-off DRC runs the deck on 59 of the die's 294 windows of 10 um
+  (its own sampling); the final GDS was judged on one draw, and the grid
+  alone on four.
 - Clock skew at sign-off is 78.0 ps against the limit of 80 ps
   (signoff-3), so a change of the tree has 2 ps to spare.
 - The ECO's func round repairs hold before the wires of the nets it split
