@@ -153,3 +153,8 @@ command's timing reports (``build/signoff/rcal/timing/MODE/CORNER``):
    shift SS hold    +29.3 ps  u_engine.entry_imag[12] -> u_engine.vector[0][268]                                   (scan step)
    shift FF setup  +241.8 ps  rst_n -> u_rst_ref.meta_n                                                            (reset input)
    shift FF hold     +9.0 ps  u_engine.entry_imag[12] -> u_engine.vector[0][268]                                   (scan step)
+
+Two more draws of DRC windows on the same GDS
+(``signoff run signoff/rcal.toml --only drc --seed N``, N = 2 and 3, each
+59 of 294 windows) passed as well: 3 of 3 items each, with 38,086 and
+37,396 markers in the rules that stock blocks break too.

@@ -82,8 +82,8 @@ Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst
   that pin's net rerouted, which costs a detailed route (about 20 minutes)
   each time; the cause was not found.
 - The sign-off DRC runs the deck on 59 of the die's 294 windows of 10 um
-  (its own sampling); the final GDS was judged on one draw, and the grid
-  alone on four.
+  (its own sampling); the final GDS passed on three draws (signoff-3 and
+  seeds 2 and 3), and the grid alone on four.
 - Clock skew at sign-off is 78.0 ps against the limit of 80 ps
   (signoff-3), so a change of the tree has 2 ps to spare.
 - The ECO's func round repairs hold before the wires of the nets it split
