@@ -93,3 +93,11 @@ output_ns = [0.0, 5.0]
 figure = "absorb_lane_cycles"
 value  = "bench_absorb_cycles * bench_lanes"
 max    = 44000
+
+# ---------------------------------------------------------------------------
+# outline: the frozen netlist at 54% starting utilization, 3:2 (die about 28,995 um2)
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 29000
