@@ -8,8 +8,10 @@ JOBS    ?= 4
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
+include flow/integration.mk
 
-.PHONY: all test model_test bench function xprop early grid_drc scan_check final_scan_check ci_flow signoff handoff clean
+.PHONY: all test model_test bench function xprop early grid_drc scan_check final_scan_check ci_flow signoff clean
 
 all: test
 
@@ -73,8 +75,6 @@ signoff: finish
 
 final_scan_check: $(FLOW_DIR)/final.odb
 	bash tests/scan/run.sh $(FLOW_DIR)/final.odb
-
-handoff: finish views
 
 clean:
 	rm -rf build/*

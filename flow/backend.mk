@@ -64,7 +64,7 @@ CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIP
 GROUTE_INPUTS = $(FLOW_DIR)/cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC)
 ROUTE_INPUTS  = $(FLOW_DIR)/groute.odb $(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_checks.tcl
 FINISH_INPUTS = $(FLOW_DIR)/eco.odb $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/stream.tcl $(BACKEND_SCRIPTS)/picture.py $(wildcard constraints/*.sdc)
-ECO_INPUTS    = $(FLOW_DIR)/route.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/route_checks.tcl $(BACKEND_SCRIPTS)/corners.tcl \
+ECO_INPUTS    = $(FLOW_DIR)/route.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_pin_wires.py $(BACKEND_SCRIPTS)/route_checks.tcl $(BACKEND_SCRIPTS)/corners.tcl \
                 $(BACKEND_SCRIPTS)/icg_libs.tcl $(wildcard constraints/*.sdc)
 VIEWS_INPUTS  = $(FLOW_DIR)/final.odb $(BACKEND_SCRIPTS)/finish.tcl $(FLOW_SDC)
 
@@ -131,34 +131,46 @@ $(FLOW_DIR)/reports/final_summary_$(1)_$(2).rpt: $(FLOW_DIR)/final.odb $(BACKEND
 endef
 $(foreach mode,$(MODE_NAMES),$(foreach corner,slow fast,$(eval $(call summary_rule,$(mode),$(corner)))))
 
-# Extraction, threshold swaps and hold repair run in sessions of their own
-# (see eco.tcl): hold in mode func, then in mode shift on the database and
-# extraction that the func round left
+# Extraction, threshold swaps, slew splits and hold repair run in sessions of
+# their own (see eco.tcl): the slew splits first, then hold in mode func on
+# their extraction, then hold in mode shift on the database and extraction
+# that the func round left
 
-# A hold session whose route stops on a pin without access point (DRT-1231)
-# exits with 3 after adding the pin to its list, and runs again from its
-# input, up to four times (see eco.tcl). Arguments: mode, SDC, input
-# database, SPEF, output database.
-define eco_hold
-	@rm -f $(FLOW_DIR)/eco_$(1)_access_pins.txt
+# Each routing session first lists the kept wires that meet a pin on a gcell
+# line (see eco_pin_wires.py), which it routes anew. Should its route still
+# stop on a pin without access point (DRT-1231), the session exits with 3
+# after adding the pin to its list, and runs again from its input, up to
+# four times. Arguments: step, tag, SDC, input database, SPEF, output
+# database.
+define eco_session
+	@rm -f $(FLOW_DIR)/eco_$(2)_access_pins.txt
+	$(OPENROAD) -no_init -no_splash -python $(BACKEND_SCRIPTS)/eco_pin_wires.py $(4) $(FLOW_DIR)/eco_$(2)_pin_wires.txt \
+	  > $(FLOW_DIR)/logs/eco_$(2)_pin_wires.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/eco_$(2)_pin_wires.log; exit 1; }
 	for attempt in 1 2 3 4; do \
-	  ECO_STEP=hold ECO_TAG=$(1) ECO_SDC=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) \
-	    $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_DIR)/logs/eco_$(1)_$$attempt.log 2>&1; \
+	  ECO_STEP=$(1) ECO_TAG=$(2) ECO_SDC=$(3) ECO_INPUT=$(4) ECO_SPEF=$(5) ECO_OUTPUT=$(6) \
+	  ECO_PIN_WIRES=$(FLOW_DIR)/eco_$(2)_pin_wires.txt \
+	    $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_DIR)/logs/eco_$(2)_$$attempt.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ]; then cp $(FLOW_DIR)/logs/eco_$(1)_$$attempt.log $(FLOW_DIR)/logs/eco_$(1).log; break; fi; \
-	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -40 $(FLOW_DIR)/logs/eco_$(1)_$$attempt.log; exit 1; fi; \
+	  if [ $$status -eq 0 ]; then cp $(FLOW_DIR)/logs/eco_$(2)_$$attempt.log $(FLOW_DIR)/logs/eco_$(2).log; break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -40 $(FLOW_DIR)/logs/eco_$(2)_$$attempt.log; exit 1; fi; \
 	done
+endef
+
+# Extraction of one database. Arguments: input database, SPEF, log name.
+define eco_extract
+	ECO_STEP=extract ECO_INPUT=$(1) ECO_SPEF=$(2) \
+	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_DIR)/logs/$(3).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(3).log; exit 1; }
 endef
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	@mkdir -p $(FLOW_DIR)/logs
-	ECO_STEP=extract ECO_INPUT=$(FLOW_DIR)/route.odb ECO_SPEF=$(FLOW_DIR)/route.spef \
-	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_DIR)/logs/eco_extract.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/eco_extract.log; exit 1; }
+	$(call eco_extract,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/route.spef,eco_extract)
 	ECO_STEP=swap $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_DIR)/logs/eco_swap.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/eco_swap.log; exit 1; }
-	$(call eco_hold,func,$(FLOW_SDC),$(FLOW_DIR)/eco_swap.odb,$(FLOW_DIR)/route.spef,$(FLOW_DIR)/eco_func.odb)
-	ECO_STEP=extract ECO_INPUT=$(FLOW_DIR)/eco_func.odb ECO_SPEF=$(FLOW_DIR)/eco_func.spef \
-	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_DIR)/logs/eco_func_extract.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/eco_func_extract.log; exit 1; }
-	$(call eco_hold,shift,$(SHIFT_SDC),$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/eco_func.spef,$(FLOW_DIR)/eco.odb)
+	$(call eco_session,slew,slew,$(FLOW_SDC),$(FLOW_DIR)/eco_swap.odb,$(FLOW_DIR)/route.spef,$(FLOW_DIR)/eco_slew.odb)
+	$(call eco_extract,$(FLOW_DIR)/eco_slew.odb,$(FLOW_DIR)/eco_slew.spef,eco_slew_extract)
+	$(call eco_session,hold,func,$(FLOW_SDC),$(FLOW_DIR)/eco_slew.odb,$(FLOW_DIR)/eco_slew.spef,$(FLOW_DIR)/eco_func.odb)
+	$(call eco_extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/eco_func.spef,eco_func_extract)
+	$(call eco_session,hold,shift,$(SHIFT_SDC),$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/eco_func.spef,$(FLOW_DIR)/eco.odb)
 
 # One session a corner, so each view holds only its own corner's delays
 $(FLOW_DIR)/views/rcal_%.lib: $(FLOW_DIR)/views.stamp

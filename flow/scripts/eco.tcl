@@ -23,10 +23,11 @@ if {$::env(ECO_STEP) eq "extract"} {
 # ----------------------------------------------------------------------------
 # Corners, database and parasitics
 # ----------------------------------------------------------------------------
-# The swaps run with both corners in mode func. Hold runs at the fast corner
-# alone, since with both loaded a divided clock takes the slow latency up to
-# its gate, and in one mode a session: first func, then shift on the
-# database and extraction that the func round left.
+# The swaps run with both corners in mode func. Slew and hold run at the
+# fast corner alone, since with both loaded a divided clock takes the slow
+# latency up to its gate, and in one mode a session: the slew splits first,
+# then func hold on their extracted wires, then shift hold on the database
+# and extraction that the func round left.
 set step $::env(ECO_STEP)
 if {$step eq "swap"} {
   source flow/scripts/corners.tcl
@@ -136,6 +137,130 @@ if {$step eq "swap"} {
 }
 
 # ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+# Only new and moved cells move, and only their nets are routed again
+proc eco_begin {} {
+  remove_fillers
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.6
+  set_global_routing_layer_adjustment M3 0.5
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -start_incremental
+  return $before
+}
+
+proc eco_route {before} {
+  set block $::block
+  set report_dir $::report_dir
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] != [[$inst getMaster] getWidth]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getWidth] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+
+  # Kept wires that meet a pin on a gcell line, off its access point, stop
+  # the route with DRT-1231 (see eco_pin_wires.py): their nets are routed anew
+  set pin_wires 0
+  set stream [open $::env(ECO_PIN_WIRES)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+)\s+(\S+)\s} $line -> name pin]} { error "unreadable line in $::env(ECO_PIN_WIRES): $line" }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name of $::env(ECO_PIN_WIRES) is not in the database" }
+    if {![dict exists $touched $name]} { incr pin_wires }
+    dict set touched $name $net
+  }
+  close $stream
+  puts "nets routed anew for a wire on a pin at a gcell line: $pin_wires"
+
+  # Pins that stopped an earlier session's route (see below)
+  set access_file $::flow_dir/eco_${::tag}_access_pins.txt
+  if {[file exists $access_file]} {
+    set stream [open $access_file]
+    foreach pin [split [string trim [read $stream]] \n] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { error "pin $pin of $access_file is not in the database" }
+      set net [$iterm getNet]
+      dict set touched [$net getName] $net
+      puts "routed again for pin access: $pin, net [$net getName]"
+    }
+    close $stream
+  }
+
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "instances new, resized or moved: $changed, nets rerouted: [dict size $touched]"
+
+  # The incremental router can leave a few overflowing edges next to new
+  # buffers, which it cannot rip up. Detailed routing clears them, and its
+  # violation count below decides.
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $report_dir/eco_${::tag}_congestion.rpt
+
+  # Should the route still stop on a pin without access point, the pin is
+  # added to a list and the make recipe runs this session again, which
+  # routes its net anew as well. A second detailed route in the same
+  # session, after the first had stopped, routed the whole design again.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $report_dir/eco_${::tag}_drc.rpt \
+      -output_maze $::flow_dir/eco_${::tag}_maze.log \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} { error "ECO route failed: $message" }
+    set stream [open $access_file a]
+    foreach {line pin} $pins {
+      puts $stream $pin
+      puts "DRT-1231 on $pin: its net is routed again in the next session"
+    }
+    close $stream
+    puts "ECO route stopped on pin access; run the session again"
+    exit 3
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO route"
+  }
+  source flow/scripts/route_checks.tcl
+  set violations [route_violations $report_dir/eco_${::tag}_drc.rpt]
+  if {$violations} {
+    error "$violations routing violations remain after the ECO route"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Max slew on the extracted wires
 # ----------------------------------------------------------------------------
 # The placement and tree stages repair slew on estimated wires. A long
@@ -183,29 +308,8 @@ foreach name [dict keys $slew_nets] {
 }
 puts "nets with loads over the slew target of $slew_target ps: [dict size $slew_nets]"
 
-# ----------------------------------------------------------------------------
-# Slew and hold repair, with incremental routing of the nets they touch
-# ----------------------------------------------------------------------------
-# Hold under 5 ps, the allowance for timing the block flat at the top, is
-# repaired to the full margin. Above it the database is left as routed.
-set hold_worst [sta::worst_slack -min]
-if {$hold_worst < 5.0 || [dict size $slew_nets]} {
-  remove_fillers
-
-  # Only new and moved cells move, and only their nets are routed again
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
-  }
-
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2 0.6
-  set_global_routing_layer_adjustment M3 0.5
-  set_global_routing_layer_adjustment M4 0.3
-  set_global_routing_layer_adjustment M5-M7 0.15
-  global_route -start_incremental
-
-  set dbu [$block getDbUnitsPerMicron]
+proc split_slew_nets {slew_nets} {
+  set dbu [$::block getDbUnitsPerMicron]
   set index 0
   dict for {name pins} $slew_nets {
     set x 0.0
@@ -219,99 +323,46 @@ if {$hold_worst < 5.0 || [dict size $slew_nets]} {
     set y [expr {$y / [llength $pins] / $dbu}]
     incr index
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
-      -location [list $x $y] -buffer_name eco_${tag}_slew_$index -net_name eco_${tag}_slew_net_$index
+      -location [list $x $y] -buffer_name eco_${::tag}_slew_$index -net_name eco_${::tag}_slew_net_$index
     puts [format "slew: net %s, %d loads over %.0f ps moved to a buffer at (%.2f, %.2f) um" \
-      $name [llength $pins] $slew_target $x $y]
+      $name [llength $pins] $::slew_target $x $y]
   }
+}
 
+# ----------------------------------------------------------------------------
+# Slew round
+# ----------------------------------------------------------------------------
+# The splits are routed and extracted before any hold repair, so that hold
+# is judged on the split wires' parasitics. A hold round that reads the
+# loads behind a split on their old wires sees them as faster than they are:
+# in eco-4 the func round added 121 hold buffers, against 42 without splits.
+if {$step eq "slew"} {
+  if {[dict size $slew_nets]} {
+    set before [eco_begin]
+    split_slew_nets $slew_nets
+    eco_route $before
+  } else {
+    puts "no load is over the slew target, so no cell is added"
+  }
+  report_design_area
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Hold round
+# ----------------------------------------------------------------------------
+# Hold under 5 ps, the allowance for timing the block flat at the top, is
+# repaired to the full margin. Above it the database is left as routed. A
+# load still over the slew target here is split as well.
+set hold_worst [sta::worst_slack -min]
+if {$hold_worst < 5.0 || [dict size $slew_nets]} {
+  set before [eco_begin]
+  split_slew_nets $slew_nets
   if {$hold_worst < 5.0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
   }
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] != [[$inst getMaster] getWidth]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-
-  set touched [dict create]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getWidth] [$inst getLocation]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-  }
-  # Pins that stopped an earlier session's route (see below)
-  set access_file $flow_dir/eco_${tag}_access_pins.txt
-  if {[file exists $access_file]} {
-    set stream [open $access_file]
-    foreach pin [split [string trim [read $stream]] \n] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} { error "pin $pin of $access_file is not in the database" }
-      set net [$iterm getNet]
-      dict set touched [$net getName] $net
-      puts "routed again for pin access: $pin, net [$net getName]"
-    }
-    close $stream
-  }
-
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "instances new, resized or moved: $changed, nets rerouted: [dict size $touched]"
-
-  # The incremental router can leave a few overflowing edges next to new
-  # buffers, which it cannot rip up. Detailed routing clears them, and its
-  # violation count below decides.
-  global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/eco_${tag}_congestion.rpt
-
-  # The ECO route can stop on a pin that kept its old wire and then has no
-  # access point (DRT-1231), away from every change. Such pins are added to
-  # a list, and the make recipe runs this session again, which routes their
-  # nets anew as well. A second detailed route in the same session, after
-  # the first had stopped, routed the whole design again in route-5.
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $report_dir/eco_${tag}_drc.rpt \
-      -output_maze $flow_dir/eco_${tag}_maze.log \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {![llength $pins]} { error "ECO route failed: $message" }
-    set stream [open $access_file a]
-    foreach {line pin} $pins {
-      puts $stream $pin
-      puts "DRT-1231 on $pin: its net is routed again in the next session"
-    }
-    close $stream
-    puts "ECO route stopped on pin access; run the session again"
-    exit 3
-  }
-  if {![design_is_routed]} {
-    error "unrouted nets remain after the ECO route"
-  }
-  source flow/scripts/route_checks.tcl
-  set violations [route_violations $report_dir/eco_${tag}_drc.rpt]
-  if {$violations} {
-    error "$violations routing violations remain after the ECO route"
-  }
+  eco_route $before
 } else {
   puts [format "hold WNS %.2f ps meets the margin and no load is over the slew target, so no cell is added" $hold_worst]
 }
