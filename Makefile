@@ -61,9 +61,10 @@ test:
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
-# The own checks run first, and a miss in one of them does not stop the
-# others or the sign-off run. The target fails if any of them failed.
-SIGNOFF_CHECKS = clock_report slvt_share port_timing floorplan_check final_scan_check xprop
+# The own checks and the hand-off views, which the sign-off run compares
+# with the committed ones, come first. A miss in one of them does not stop
+# the others or the sign-off run, and the target fails if any failed.
+SIGNOFF_CHECKS = clock_report slvt_share port_timing floorplan_check final_scan_check xprop handoff
 
 signoff: finish
 	@failed=""; \

@@ -8,7 +8,8 @@ patience = 4
 
 # The layout judged; make grid_drc points it at the power grid alone
 [vars]
-layout = "build/flow/final"
+layout  = "build/flow/final"
+handoff = "build/flow/handoff"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -136,3 +137,18 @@ scheme = "qualified"
 from   = ["u_core_config.status_snapshot"]
 to     = ["u_ring.u_registers.status_copy"]
 reason = "held status snapshot, copied by the ring only on the synchronized acknowledge of its status request (Specification, section 2.3)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make handoff
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/rcal.lef"
+built     = "$handoff/rcal.lef"
+
+[[rebuilt]]
+committed = "handoff/rcal_*.lib"
+built     = "$handoff/rcal_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rcal_*.sdc"
+built     = "$handoff/rcal_*.sdc"
