@@ -8,7 +8,8 @@ Maizuru-RCAL Receive Reciprocity Tracker: Specification
 The receive reciprocity tracker (``rcal``) learns the gain, phase and delay of
 each of the 16 receive chains of one chain group relative to the group's
 reference chain (chain 0), from live uplink samples. The chip carries four
-identical trackers. Each is one flat block in ASAP7 with nine SRAM macros.
+identical trackers. Each is one flat block in ASAP7 with eight SRAM macros at
+``LANES`` = 3.
 
 A block is 256 snapshots of the 16 chains. It passes through five units in
 order, each on its own clock, as listed in the following table.
@@ -410,14 +411,27 @@ centre                     lane register files, ceil(LANES/2) flush with the
                            the engine in the gap between them
 east band                  estimator and the weight port registers
 north centre               ring node, configuration and status registers
-south centre               clk_ref entry, divider and its two clock gates,
-                           slot strobe flop, scan pins
+core centre                divider and its two clock gates, at the root of
+                           the three core trees
+south centre               clk_ref entry, slot strobe flop, scan pins
 =========================  ==================================================
 
 The pins are placed by interface on their edges: the tap port on the west,
 the weight port on the east, the ring, ``clk_ring``, ``ring_rst_n`` and the
 ring scan pins on the north, and ``clk_ref``, ``rst_n``, ``slot_strobe``,
 ``scan_en`` and the core scan pins on the south, in chain order.
+
+The placement of the final database of run route-6 after eco-4 is shown in
+the following figure, with every standard cell coloured by the unit that it
+serves. The tap capture flops hold the west edge and the capture buffer
+logic lies beside its SRAMs. The lane logic and the slot registers that feed
+it fill the west centre between the SRAM rows, the engine spans the centre
+and the north-east, and the estimator lies in the east band.
+
+.. figure:: ../runs/units.png
+   :width: 100%
+
+   Standard cells by unit, final database of route-6 after eco-4
 
 7.3 Power grid
 --------------
@@ -432,12 +446,22 @@ fakeregfile_64x64.
 8 Clock trees
 =============
 
-Each divider clock gate sits at the root beside the clk_ref entry on the
-south edge. Three trees are built, for clk_ref, clk_half and clk_quarter,
+The divider and its two clock gates are placed at the centre of the core
+(x = 103 to 138 um, y = 69 to 89 um in route-6), among their loads, and
+the clk_ref net runs to them from the south pin ahead of the first tree
+buffer. Three trees are built, for clk_ref, clk_half and clk_quarter,
 and clk_ring has its own. The macro clock gates are disconnected before the
 trees are built and are hung on the clk_ref register tree afterwards, each
 from a mid-tree node, balanced to the flip-flops that talk to the macro. The
-targets are given in the following table, at SS and at FF.
+targets are given in the following table, at SS and at FF. A sink is a
+register or macro clock pin, clock gates excluded, and its latency is taken
+midway between its early and late arrival. Skew is the largest minus the
+smallest sink latency of a domain. The insertion delay of a domain is the
+latency of its latest sink, because a limit on insertion must hold for every
+sink and not for the average. The 60 ps spread binds the same figure, the
+largest insertions of clk_ref, clk_half and clk_quarter, since the
+requirement states the limits and the spread of one quantity. The spread of
+the mean insertions is reported beside it and is not a target.
 
 ================  ===========  =================  ====================
 Domain            Skew         Insertion delay    Spread of insertions
@@ -447,6 +471,13 @@ clk_half          80 ps max    420 ps max         within 60 ps of each
 clk_quarter       80 ps max    420 ps max         other
 clk_ring          80 ps max    --                 --
 ================  ===========  =================  ====================
+
+In the shift mode clk_scan enters at the clk_ref pin and reaches every sink
+of the three core trees through the open gates. Its skew is therefore the
+skew within the domains plus the spread between them, up to 80 + 60 ps by
+the targets above, and it carries no target of its own. The sign-off
+command holds the register clock pins of every clock, clk_scan included, to
+80 ps.
 
 9 Timing budgets
 ================

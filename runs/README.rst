@@ -10,42 +10,42 @@ last. Timing is at SS 0.63 V 100 C with 5% derates unless a record says
 otherwise. A dash means that the stage did not produce the figure. Hold from
 cts-4 on is taken at the fast corner alone.
 
-===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
-Run                  Commit      LANES  Stage reached  WNS clk_ref    TNS       Hold WNS  DRC    Overflow          Cell area (um2)
-===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
-synth-lanes4         04d20f2     4      synthesis      --             --        --        --     --                15,067 (85,758 cells)
-synth-lanes3         52a53ee     3      synthesis      --             --        --        --     --                14,251 (81,099 cells)
-place-1              be363ae     3      placement      -228.6 ps      -14,007   --        --     --                --
-place-2              be363ae     3      placement      -135.25 ps     -5,966    --        --     --                15,297 (placed)
-place-3              6189335     3      placement      -5.76 ps       -5.8      --        --     --                15,302 (placed)
-cts-1                be363ae     3      clock tree     -32 ps         -515      -19 ps    --     --                15,935
-cts-2                255bc6c     3      clock tree     +2.82 ps       0         +9.13 ps  --     --                15,904
-route-1 (global)     9de56cf     3      global route   -7.29 ps       -14.6     +10.0 ps  --     0                 --
-place-4              492675a     3      placement      -0.35 ps       -0.35     --        --     --                15,307 (placed)
-cts-3                492675a     3      clock tree     +4.77 ps       0         +10.1 ps  --     --                15,902
-route-2 (global)     744ecce     3      global route   -19.65 ps      -62.8     +10.1 ps  --     0                 15,917
-cts-4                de08634     3      clock tree     +5.11 ps       0         +10.1 ps  --     --                15,821
-route-3 (global)     de08634     3      global route   -19.63 ps      -71.1     +10.1 ps  --     0                 15,834
-route-3 (detailed)   de08634     3      stopped        --             --        --        7,710  0                 --
-cts-5                35a92b7     3      clock tree     +5.11 ps       0         +10.1 ps  --     --                15,821
-route-4 (global)     35a92b7     3      global route   -11.46 ps      -25.7     --        --     0                 15,831
-route-4 (detailed)   35a92b7     3      detailed route --             --        --        0      0                 15,831
-eco-1                f7049be     3      GDS            --             --        --        0      0                 --
-signoff-1            f7049be     3      sign-off       +16.75 ps      --        -57.5 ps  7,976  --                11,493 (cells)
-place-5              a3d90fe     3      placement      -11.88 ps      -11.9     --        --     --                15,308 (placed)
-cts-6                a3d90fe     3      clock tree     -1.25 ps       -1.3      +10.1 ps  --     --                15,822
-route-5 (global)     a3d90fe     3      global route   -3.39 ps       -4.7      --        --     0                 15,835
-route-5 (detailed)   a3d90fe     3      detailed route --             --        --        0      0                 15,835
-eco-2 (func round)   6ef5ca7     3      ECO route      +23.02 ps      0         +2.68 ps  0      --                --
-eco-2 (shift round)  6ef5ca7     3      stopped        --             --        -46.96 ps --     --                --
-cts-7                11b531a     3      clock tree     -1.25 ps       -1.3      +9.93 ps  --     --                15,878
-route-6 (global)     11b531a     3      global route   -3.34 ps       -5.1      --        --     0                 15,891
-route-6 (detailed)   11b531a     3      detailed route --             --        --        0      0                 15,891
-eco-3                11b531a     3      GDS            +23.19 ps      0         +8.93 ps  0      --                15,891
-signoff-2            11b531a     3      sign-off       +23.19 ps      --        +8.93 ps  0      --                11,566 (cells)
-eco-4                096b53a     3      GDS            +23.18 ps      0         +9.01 ps  0      --                15,915
-signoff-3            096b53a     3      sign-off       +23.18 ps      --        +9.01 ps  0      --                11,566 (cells)
-===================  ==========  =====  =============  =============  ========  ========  =====  ================  ================
+===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
+Run                  Commit      LANES  Stage reached    WNS clk_ref    TNS       Hold WNS    DRC    Overflow          Cell area (um2)
+===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
+synth-lanes4         04d20f2     4      synthesis        --             --        --          --     --                15,067 (85,758 cells)
+synth-lanes3         52a53ee     3      synthesis        --             --        --          --     --                14,251 (81,099 cells)
+place-1              be363ae     3      placement        -228.6 ps      -14,007   --          --     --                --
+place-2              be363ae     3      placement        -135.25 ps     -5,966    --          --     --                15,297 (placed)
+place-3              6189335     3      placement        -5.76 ps       -5.8      --          --     --                15,302 (placed)
+cts-1                be363ae     3      clock tree       -32 ps         -515      -19 ps      --     --                15,935
+cts-2                255bc6c     3      clock tree       +2.82 ps       0         +9.13 ps    --     --                15,904
+route-1 (global)     9de56cf     3      global route     -7.29 ps       -14.6     +10.0 ps    --     0                 --
+place-4              492675a     3      placement        -0.35 ps       -0.35     --          --     --                15,307 (placed)
+cts-3                492675a     3      clock tree       +4.77 ps       0         +10.1 ps    --     --                15,902
+route-2 (global)     744ecce     3      global route     -19.65 ps      -62.8     +10.1 ps    --     0                 15,917
+cts-4                de08634     3      clock tree       +5.11 ps       0         +10.1 ps    --     --                15,821
+route-3 (global)     de08634     3      global route     -19.63 ps      -71.1     +10.1 ps    --     0                 15,834
+route-3 (detailed)   de08634     3      stopped          --             --        --          7,710  0                 --
+cts-5                35a92b7     3      clock tree       +5.11 ps       0         +10.1 ps    --     --                15,821
+route-4 (global)     35a92b7     3      global route     -11.46 ps      -25.7     --          --     0                 15,831
+route-4 (detailed)   35a92b7     3      detailed route   --             --        --          0      0                 15,831
+eco-1                f7049be     3      GDS              --             --        --          0      0                 --
+signoff-1            f7049be     3      sign-off         +16.75 ps      --        -57.5 ps    7,976  --                11,493 (cells)
+place-5              a3d90fe     3      placement        -11.88 ps      -11.9     --          --     --                15,308 (placed)
+cts-6                a3d90fe     3      clock tree       -1.25 ps       -1.3      +10.1 ps    --     --                15,822
+route-5 (global)     a3d90fe     3      global route     -3.39 ps       -4.7      --          --     0                 15,835
+route-5 (detailed)   a3d90fe     3      detailed route   --             --        --          0      0                 15,835
+eco-2 (func round)   6ef5ca7     3      ECO route        +23.02 ps      0         +2.68 ps    0      --                --
+eco-2 (shift round)  6ef5ca7     3      stopped          --             --        -46.96 ps   --     --                --
+cts-7                11b531a     3      clock tree       -1.25 ps       -1.3      +9.93 ps    --     --                15,878
+route-6 (global)     11b531a     3      global route     -3.34 ps       -5.1      --          --     0                 15,891
+route-6 (detailed)   11b531a     3      detailed route   --             --        --          0      0                 15,891
+eco-3                11b531a     3      GDS              +23.19 ps      0         +8.93 ps    0      --                15,891
+signoff-2            11b531a     3      sign-off         +23.19 ps      --        +8.93 ps    0      --                11,566 (cells)
+eco-4                096b53a     3      GDS              +23.18 ps      0         +9.01 ps    0      --                15,915
+signoff-3            096b53a     3      sign-off         +23.18 ps      --        +9.01 ps    0      --                11,566 (cells)
+===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
 shift round's route was still running when the session ended. The hold

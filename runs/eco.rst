@@ -198,18 +198,18 @@ alone, and gives every other such net one BUFx6f at the centre of the
 loads over the target, driving them (commit 096b53a). eco-4 is the ECO
 stage again on route-6's routed database with that change:
 
-==================================  ===============  ===============
-Figure                              eco-3            eco-4
-==================================  ===============  ===============
-nets split for slew (func round)    --               3 (37, 14, 8 loads)
-func hold buffers                   42               121
-func round, second attempt          5 passes, 20:30  5 passes, 16:07
-nets over 290 ps in the shift round --               0
-FF shift hold WNS before repair     -12.06 ps        -12.19 ps
-shift hold buffers                  86               102
-shift round                         4 passes, 18:51  4 passes, 16:17
-design area after the ECO           --               15,915 um2
-==================================  ===============  ===============
+===================================  ===============  ===============
+Figure                               eco-3            eco-4
+===================================  ===============  ===============
+nets split for slew (func round)     --               3 (37, 14, 8 loads)
+func hold buffers                    42               121
+func round, second attempt           5 passes, 20:30  5 passes, 16:07
+nets over 290 ps in the shift round  --               0
+FF shift hold WNS before repair      -12.06 ps        -12.19 ps
+shift hold buffers                   86               102
+shift round                          4 passes, 18:51  4 passes, 16:17
+design area after the ECO            --               15,915 um2
+===================================  ===============  ===============
 
 The split nets were ``net10341``, ``net11712`` and ``net11639``, three
 select lines of the capture buffer's read-data multiplexers; a tie net of

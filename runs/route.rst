@@ -212,14 +212,14 @@ straps (1.154 and 1.176 um), against at most 640 nm (M6.W.2). The via
 definitions of a trial grid were read from the database before the run
 (the deck itself was not run on it):
 
-=========================  ==========================  ==========================
-Via definition             signoff-1 grid               route-5 grid
-=========================  ==========================  ==========================
-core V6 and V7 (4 cuts)    34 and 46 nm apart           68 nm apart
-core V8 (4 cuts)           57 nm apart                  60 nm apart
-macro V6 (18 x 2 cuts)     34 nm apart, M6 pad 1.154 um 7 cuts 53 nm apart, M6 pad 0.542 um
-macro V5 to M6 pad         M6 pad 1.176 um              M6 pad 0.564 um
-=========================  ==========================  ==========================
+=========================  ============================  =================================
+Via definition             signoff-1 grid                route-5 grid
+=========================  ============================  =================================
+core V6 and V7 (4 cuts)    34 and 46 nm apart            68 nm apart
+core V8 (4 cuts)           57 nm apart                   60 nm apart
+macro V6 (18 x 2 cuts)     34 nm apart, M6 pad 1.154 um  7 cuts 53 nm apart, M6 pad 0.542 um
+macro V5 to M6 pad         M6 pad 1.176 um               M6 pad 0.564 um
+=========================  ============================  =================================
 
 The first trial, with cuts 80 nm apart over the macros, gave an M6 pad of
 512 nm, a whole multiple of 64 nm, which M6.W.3 forbids; 85 nm gives
@@ -272,7 +272,7 @@ Pass       route-5 violations      route-5 time
 
 
 route-6: shift hold repaired at the clock tree
-=============================================
+==============================================
 
 route-6 is the whole flow again from synthesis in a new build folder
 (commit 11b531a, four threads to placement and eight after). Synthesis,
