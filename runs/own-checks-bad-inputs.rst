@@ -265,3 +265,81 @@ on route-6's ``eco_swap.odb`` with ``route.spef`` at FF, the procedure
 nets at a target of 290 ps. With ``report_check_types`` replaced by a
 procedure that printed only the report's title, the same call stopped with
 ``slew report: 0 violations read, the timer counts 187``.
+
+Clock report on a sink that can't be measured
+=============================================
+
+``scripts/clock_report.tcl`` fails on a register or macro clock pin that
+has no clock, more than one clock, an arrival that is not a number, or a
+clock that is not a domain of the mode, and names the first ten such pins.
+It was run on route-6's final database with a copy of the func constraints
+that adds a second clock on the ``clk_ring`` port and disables the timing
+of one clk_ref leaf buffer:
+
+.. code-block:: text
+
+   create_clock -name clk_spare -period 10000 -add [get_ports clk_ring]
+   set_disable_timing [get_cells clkbuf_leaf_0_clk_ref]
+
+It stopped with exit code 1:
+
+.. code-block:: text
+
+   func  SS  clk_ring          0  ...  FAIL (no sinks)
+   func  SS  304 sinks could not be measured  FAIL
+         u_buffer.write_data[20]$_DFFE_PP_/CLK: no clock
+         u_ring.out_data[0]$_SDFF_PN0_/CLK: clocks clk_ring, clk_spare
+   clock_report: 4 misses
+
+Hand-off check on a view with both corners loaded
+=================================================
+
+``scripts/handoff_check.tcl`` was given a fast view written by
+``write_timing_model`` from a session with both corners loaded, whose
+clock-to-output of ``tap_phase`` is 396 ps against 238 ps in the view of
+the fast corner alone. It failed with exit code 1 (passing rows left out):
+
+.. code-block:: text
+
+   fast   tap_phase    setup      377.8     202.8   -175.0  FAIL (beyond 35.0 ps)
+   fast   tap_phase    hold        87.3     247.8    160.5  FAIL (beyond 35.0 ps)
+   fast   weight       setup     2027.7    1832.9   -194.8  FAIL (beyond 35.0 ps)
+   fast   weight       hold        46.7     203.1    156.5  FAIL (beyond 35.0 ps)
+   fast   wt_phase     setup      390.8     218.7   -172.1  FAIL (beyond 35.0 ps)
+   fast   wt_phase     hold        74.4     236.9    162.5  FAIL (beyond 35.0 ps)
+   fast   ring_in      setup     4382.0    4422.6     40.6  FAIL (beyond 35.0 ps)
+   fast   ring_out     setup     4615.6    4489.8   -125.8  FAIL (beyond 35.0 ps)
+   fast   ring_out     hold        46.5     142.2     95.7  FAIL (beyond 35.0 ps)
+   handoff_check: 9 misses
+
+On the views that the flow wrote for route-6 before the view step removed
+the divided clocks, it failed 16 of 36 rows with "N of N ports without a
+setup/hold arc in the view" for the tap and weight groups.
+
+Hand-off views on faulty inputs
+===============================
+
+Each step of ``make handoff`` was run on a faulty copy of its input from
+route-6's final database, and each stopped with exit code 1:
+
+======================  ==============================  =========================================================
+Step                    Faulty input                    Printed
+======================  ==============================  =========================================================
+LEF check               VDD moved to M8                 VDD has no shape on M9
+SDC compactor           one SI pin deleted              pin list ... is not exactly the 10804 scan data inputs
+SDC compactor           an extra set_input_transition   unparsed command
+bare sta check          misspelled divider gate         Warning 363 ... not found, then "does not load"
+bare sta check          misspelled port                 port 'slot_strob' not found ... 1 warnings while loading
+bare sta check          shift with the kit's Liberty    There are 16073 unconstrained endpoints
+manifest                a stray notes.txt               has no known generator
+sign-off rebuilt        1320 changed to 1330            fail handoff/rcal_func.sdc: differs (SIGNOFF FAIL)
+======================  ==============================  =========================================================
+
+ECO list of wires on a pin at a gcell line
+==========================================
+
+``flow/scripts/eco_pin_wires.py`` stops when its database has no gcell grid
+or no routed net. On the placed database of route-6 it printed
+``SystemExit: no gcell grid in .../place.odb: it has not been routed`` and
+ended with exit code 1; on route-6's ``eco_swap.odb`` it read 84,246 routed
+nets and listed 31.
