@@ -64,6 +64,7 @@ test:
 # The own checks and the hand-off views, which the sign-off run compares
 # with the committed ones, come first. A miss in one of them does not stop
 # the others or the sign-off run, and the target fails if any failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_CHECKS = clock_report slvt_share port_timing floorplan_check final_scan_check xprop handoff
 
 signoff: finish
@@ -71,7 +72,7 @@ signoff: finish
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 final_scan_check: $(FLOW_DIR)/final.odb

@@ -229,3 +229,89 @@ violations). The flow's final timing:
    func  slow  setup WNS     23.18 ps  TNS        0.00 ps  hold WNS     31.12 ps  TNS        0.00 ps
    shift fast  setup WNS    241.84 ps  TNS        0.00 ps  hold WNS      9.01 ps  TNS        0.00 ps
    shift slow  setup WNS     49.84 ps  TNS        0.00 ps  hold WNS     29.32 ps  TNS        0.00 ps
+
+eco-5: the cause of DRT-1231, and the slew splits ahead of hold
+===============================================================
+
+Cause of DRT-1231. In eco-4 the func round's first attempt stopped with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_array.g_lane\[0\].u_lane.real_real\[18\]$_DFF_P_/SE does not have access point
+
+on the same pin as in eco-2 and eco-3. The pin and its surroundings were
+read from route-6's databases (``eco_swap.odb``, the round's input, and
+``eco_func.odb``, its output):
+
+- The flip-flop is an SDFHx1 at (58.482, 93.690) um, mirrored (MX). No
+  instance within 4 um of it in its own row or the rows above and below
+  was new, moved or resized in either database.
+- Its SE pin is on ``net11602``, a scan-enable branch of 70 loads driven by
+  a BUFx24 at (77.7, 82.6) um. The net was not among the 248 nets that the
+  first attempt rerouted, so it kept its wire. It was rerouted only in the
+  second attempt, from the restart list.
+- The SE pin of SDFHx1 is two M1 stubs joined by an M2 bar across the
+  cell. Its preferred access point, as stored in the database, lies on
+  the east stub at (59.697, 93.879) um.
+- The kept wire of ``net11602`` meets the pin on its M2 bar at
+  (58.710, 93.915) um, 0.99 um west of the access point. x = 58.710 um is a
+  gcell line (103 gcells of 0.570 um), and the original route had ended a
+  path there and continued with a separate 15 nm piece, as the router does
+  at a worker boundary.
+
+In OpenROAD's detailed router (``FlexDRWorker::initNets_searchRepair`` and
+``initNet_term_helper``, read in its source), a worker takes a pin into a
+net that keeps its wires wherever a wire end inside the worker's box lies
+on the pin, but builds the pin's access only from those of its access
+points that lie inside the box, and stops with DRT-1231 when none does. In
+the worker west of the line x = 58.710 um, the wire end lies on the pin and
+the access point does not. A net that is routed anew takes its pins from
+their access points instead, which is why every restart passed. The power
+straps and via stacks above the flip-flop play no part in this.
+
+Fix (commit 4a293db). Before each routing session of the ECO,
+``flow/scripts/eco_pin_wires.py`` lists every kept wire that meets a pin
+of its own net on a gcell line at a point other than that pin's preferred
+access point, and the session destroys those nets' wires together with the
+nets of the new and moved cells. On route-6's routed database it read
+84,246 routed nets and listed 31 (``net11602`` among them): wires on 10 SE,
+12 SI and 3 D pins of flip-flops and on 8 macro pins. The restart on
+DRT-1231 stays in the make recipe as a guard and is logged when it fires.
+
+Order of the rounds. The slew splits now have a round of their own, routed
+and extracted before the func hold round, so that hold is repaired on the
+split nets' extracted wires. The ECO is: extraction of ``route.odb``,
+threshold swaps (both corners), the slew round (FF, func constraints), its
+extraction, the func hold round (FF), its extraction, and the shift hold
+round (FF).
+
+eco-5 is this ECO on route-7's routed database, which is identical to
+route-6's, at commit 528faca with eight threads. Every routing session
+routed at the first attempt.
+
+===================================  ====================  =====================
+Figure                               eco-4                 eco-5
+===================================  ====================  =====================
+threshold swaps                      0                     0
+nets split for slew                  3, in the func round  3, in the slew round
+                                                           (37, 14, 8 loads)
+slew round                           --                    first attempt,
+                                                           5 passes, 16:42
+FF func hold WNS before repair       +2.68 ps              +2.76 ps
+func hold endpoints under 10 ps      --                    131
+func hold buffers                    121                   42
+func round                           second attempt,       first attempt,
+                                     5 passes, 16:07       7 passes, 18:12
+FF shift hold WNS before repair      -12.19 ps             -12.43 ps
+shift hold buffers                   102                   93
+shift round                          first attempt,        first attempt,
+                                     4 passes, 16:17       6 passes, 16:25
+nets rerouted for a wire on a pin    --                    31, 15, 14
+at a gcell line (slew, func, shift)
+design area after the ECO            15,915 um2            15,915 um2
+===================================  ====================  =====================
+
+The func round's 42 hold buffers equal eco-3's, which had no split, so the
+79 extra buffers of eco-4 came from the unextracted split wires. The
+passes of the three routing sessions were 493, 129, 105, 2, 0 (slew), 327,
+70, 65, 2, 2, 3, 0 (func) and 365, 65, 55, 1, 1, 0 (shift) violations.

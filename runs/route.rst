@@ -332,3 +332,35 @@ Pass       route-6 violations      route-6 time
 6          9                       0:07
 7          0                       2:28
 =========  ======================  ============
+
+route-7: the whole flow again from an empty build folder
+========================================================
+
+route-7 is the flow from synthesis to detailed routing in a new, empty
+build folder at commit 5db5ba9, with four threads to placement and eight
+after, while other OpenROAD sessions of four threads shared the machine.
+No input of these stages changed since route-6, and every stage gave the
+same result. The placed DEF and the synthesized netlist have the same
+checksums as route-6's, and the routed database ``route.odb`` is identical
+to route-6's byte for byte (``cmp``). The figures are those of route-6:
+global route -3.34 ps of setup after repair with no overflow at 19.76%
+usage, and detailed routing clean in eight passes (20,435, 2,260, 1,721,
+51, 10, 9, 9 and 0 violations).
+
+The stage times are given in the following table, from the file times of
+each stage's database.
+
+=====================  =========
+Stage                  Time
+=====================  =========
+synthesis              2:38
+scan, floorplan, grid  1:03
+global placement       2:36
+detailed placement     1:30
+clock tree             20:43
+global route           11:48
+detailed route         55:39
+=====================  =========
+
+Detailed routing took 50 min 05 s of wall time inside the router, against
+39 min 28 s in route-6, with the other sessions running beside it.
