@@ -421,7 +421,7 @@ the weight port on the east, the ring, ``clk_ring``, ``ring_rst_n`` and the
 ring scan pins on the north, and ``clk_ref``, ``rst_n``, ``slot_strobe``,
 ``scan_en`` and the core scan pins on the south, in chain order.
 
-The placement of the final database of run route-6 after eco-4 is shown in
+The placement of the final database of run route-7 after eco-5 is shown in
 the following figure, with every standard cell coloured by the unit that it
 serves. The tap capture flops hold the west edge and the capture buffer
 logic lies beside its SRAMs. The lane logic and the slot registers that feed
@@ -431,7 +431,7 @@ and the north-east, and the estimator lies in the east band.
 .. figure:: ../runs/units.png
    :width: 100%
 
-   Standard cells by unit, final database of route-6 after eco-4
+   Standard cells by unit, final database of route-7 after eco-5
 
 7.3 Power grid
 --------------
@@ -447,7 +447,7 @@ fakeregfile_64x64.
 =============
 
 The divider and its two clock gates are placed at the centre of the core
-(x = 103 to 138 um, y = 69 to 89 um in route-6), among their loads, and
+(x = 103 to 138 um, y = 69 to 89 um in route-7), among their loads, and
 the clk_ref net runs to them from the south pin ahead of the first tree
 buffer. Three trees are built, for clk_ref, clk_half and clk_quarter,
 and clk_ring has its own. The macro clock gates are disconnected before the

@@ -45,6 +45,10 @@ eco-3                11b531a     3      GDS              +23.19 ps      0       
 signoff-2            11b531a     3      sign-off         +23.19 ps      --        +8.93 ps    0      --                11,566 (cells)
 eco-4                096b53a     3      GDS              +23.18 ps      0         +9.01 ps    0      --                15,915
 signoff-3            096b53a     3      sign-off         +23.18 ps      --        +9.01 ps    0      --                11,566 (cells)
+route-7 (global)     5db5ba9     3      global route     -3.34 ps       -5.1      --          --     0                 15,891
+route-7 (detailed)   5db5ba9     3      detailed route   --             --        --          0      0                 15,891
+eco-5                528faca     3      GDS              +23.19 ps      0         +8.09 ps    0      --                15,915
+signoff-4            4f377da     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -53,7 +57,10 @@ figure of cts-7 is the smaller of func and shift at FF, each after its
 repair. The figures of eco-3 are the flow's final timing with the final
 SPEF (setup at SS, hold at FF, both modes); its cell area is that of the
 routed database before the ECO. signoff-2 failed only electrical (six loads
-over the slew limit at FF). signoff-3 ended in SIGNOFF PASS.
+over the slew limit at FF). signoff-3 ended in SIGNOFF PASS. route-7 is
+the flow again from an empty build folder, and its routed database is
+identical to route-6's. signoff-4 failed only gatesim (one seed of the
+gate-level bench, see ``signoff.rst``).
 
 2 Records
 =========

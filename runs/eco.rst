@@ -315,3 +315,16 @@ The func round's 42 hold buffers equal eco-3's, which had no split, so the
 79 extra buffers of eco-4 came from the unextracted split wires. The
 passes of the three routing sessions were 493, 129, 105, 2, 0 (slew), 327,
 70, 65, 2, 2, 3, 0 (func) and 365, 65, 55, 1, 1, 0 (shift) violations.
+
+The flow's final timing of eco-5, one session a mode and corner with the
+final SPEF:
+
+.. code-block:: text
+
+   func  fast  setup WNS    259.39 ps  TNS        0.00 ps  hold WNS      8.93 ps  TNS        0.00 ps
+   func  slow  setup WNS     23.19 ps  TNS        0.00 ps  hold WNS     31.10 ps  TNS        0.00 ps
+   shift fast  setup WNS    242.13 ps  TNS        0.00 ps  hold WNS      8.09 ps  TNS        0.00 ps
+   shift slow  setup WNS     49.49 ps  TNS        0.00 ps  hold WNS     28.44 ps  TNS        0.00 ps
+
+Against eco-4, FF hold is 0.12 ps lower in func and 0.92 ps lower in
+shift, and setup is unchanged, with 88 fewer hold buffers in all.

@@ -158,3 +158,123 @@ Two more draws of DRC windows on the same GDS
 (``signoff run signoff/rcal.toml --only drc --seed N``, N = 2 and 3, each
 59 of 294 windows) passed as well: 3 of 3 items each, with 38,086 and
 37,396 markers in the rules that stock blocks break too.
+
+signoff-4
+=========
+
+signoff-4 is the sign-off run of ``make signoff`` (``make FLOW_THREADS=4
+THREADS=8 JOBS=12 SIGNOFF_FLAGS=--record signoff``) on the build that began
+in an empty folder: route-7 (commit 5db5ba9), then eco-5, the finishing
+stage and ``make handoff`` (commit 528faca), and the own checks and this
+run at commit 4f377da, after the hand-off views of this build had been
+committed. Every own check passed (clock report, SLVT share 5.5% of
+85,022 cells, port timing, floorplan, scan shift on all 17 chains, the
+four-state reset check and the hand-off check). The run took 10 minutes
+and ended in **SIGNOFF FAIL**: 28 checks passed, gatesim failed, and
+frozen, antenna, levels, faults and record had nothing to judge.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 124 s
+   PASS  slack        36 of 36 items passed, 126 s
+   PASS  clocks       22 of 22 items passed, 299 s
+   FAIL  gatesim      9 of 18 items passed, 495 s
+         fail final/test=workload: fails from seed3: BENCH FAIL (1 mismatches), after: run workload: clk_ref 1.01725 ns, 128 weight writes expected
+   PASS  drc          3 of 3 items passed, 521 s
+   PASS  ir           2 of 2 items passed, 530 s
+   SIGNOFF FAIL rcal (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, levels, faults, record
+
+Gate-level simulation. The nine tests of the bench on the final netlist
+failed with seed 3 only, each with one mismatch at the same time; seeds 1
+and 2 and the all-ones start passed, as did every RTL run:
+
+.. code-block:: text
+
+   run workload: clk_ref 1.01725 ns, 128 weight writes expected
+   MISMATCH at 12.207 ns: wt_valid high while the core is in reset
+
+The bench requires ``wt_valid`` low from the twelfth clk_ref cycle of
+``rst_n`` on. In the RTL, ``rst_n`` reaches the weight register through
+the clk_ref synchronizer (two clk_ref edges) and then the clk_quarter
+synchronizer (two clk_quarter edges), and the register takes the reset on
+the next clk_quarter edge. For the first 12 cycles of a reset the divider
+keeps its normal rate, so clk_quarter rises every fourth clk_ref cycle,
+and the reset takes up to about 14 clk_ref cycles to clear ``wt_valid``,
+depending on the divider's phase and the synchronizers' start state. The
+seed sets the start state of every flip-flop in the netlist, and eco-5's
+netlist, with other hold buffers than eco-4's, drew a state that
+signoff-3 did not. The specification gives no bound for this latency. The
+miss is therefore latent in the frozen RTL and not caused by the layout,
+and it stands in ``signoff/pending``. The test is unchanged. A fix needs
+either a bound in the specification with the bench following it, or an
+RTL change that clears ``wt_valid`` sooner, and both need review.
+
+The figures of signoff-3 and signoff-4 are given in the following table.
+
+==========================  ===============  ===============
+Figure                      signoff-3        signoff-4
+==========================  ===============  ===============
+Setup slack (func, SS)      +23.18 ps        +23.19 ps
+Hold slack (func, FF)       +9.05 ps         +8.93 ps
+Hold slack (shift, FF)      +9.01 ps         +8.09 ps
+Worst max slew (FF)         272.7 ps         272.7 ps
+Clock skew                  78.0 ps          78.1 ps
+Clock latency               277.1 ps         277.2 ps
+Port skew                   36.4 ps          36.2 ps
+Clock-pin slew              22.6 ps          22.6 ps
+Power                       53.31 mW         53.31 mW
+Static IR drop, VDD         0.69% (4.8 mV)   0.69% (4.8 mV)
+Static IR drop, VSS         1.28% (8.9 mV)   1.28% (8.9 mV)
+Cell area                   11,566 um2       11,566 um2
+Wire length                 383,524 um       383,516 um
+Die area (goal 29,000 um2)  28,995 um2       28,995 um2
+DRC markers judged          0                0
+==========================  ===============  ===============
+
+Worst path of each mode, corner and check in signoff-4, read from the
+command's timing reports (``build/signoff/rcal/timing/MODE/CORNER``):
+
+.. code-block:: text
+
+   func  SS setup   +23.2 ps  u_array.g_lane[1].u_lane.product_real[0] -> u_array.g_lane[1].u_lane.sum_real[29]   (lane adder)
+   func  SS hold    +31.1 ps  ring_in_data[25] -> u_ring.out_data[25]                                              (ring port)
+   func  FF setup  +259.4 ps  rst_n -> u_rst_ref.meta_n                                                            (reset input)
+   func  FF hold     +8.9 ps  u_buffer.write_data[0] -> u_buffer.g_slice[0].u_sram.u_macro                         (SRAM input)
+   shift SS setup   +49.5 ps  rst_n -> u_rst_ref.meta_n                                                            (reset input)
+   shift SS hold    +28.4 ps  u_engine.entry_imag[12] -> u_engine.vector[0][268]                                   (scan step)
+   shift FF setup  +242.1 ps  rst_n -> u_rst_ref.meta_n                                                            (reset input)
+   shift FF hold     +8.1 ps  u_engine.entry_imag[12] -> u_engine.vector[0][268]                                   (scan step)
+
+The run's figures were written to ``runs/signoff.csv`` (``--record``).
+
+Clock skew. The command's ``clock_skew_ns`` is not a skew of one domain.
+In each of its six sessions (func and shift, at SS, TT and FF) it takes
+every register clock pin that a clock reaches, without the macro pins and
+the clock gates, with each pin's latency midway between its early and late
+arrival, and per clock the largest minus the smallest latency; the figure
+is the largest over clocks, modes and corners. The 78.1 ps of signoff-4 is
+clk_scan in the shift mode at SS, which reaches the sinks of all three
+core trees, from a lane register on the clk_ref tree to a capture register
+on the clk_half tree. It therefore measures the spread across the three
+trees. The skew of each domain is taken from the project's clock report
+(``make clock_report``, macro clock pins included), given in the following
+table beside the 80 ps target.
+
+===========  ===========  ===========  ======
+Domain       SS           FF           Target
+===========  ===========  ===========  ======
+clk_ref      37.4 ps      35.0 ps      80 ps
+clk_half     44.5 ps      36.9 ps      80 ps
+clk_quarter  49.0 ps      35.7 ps      80 ps
+clk_ring     6.6 ps       4.8 ps       80 ps
+clk_scan     82.4 ps      67.1 ps      --
+===========  ===========  ===========  ======
+
+The command gives no skew per pair of clocks. Between the core domains the
+largest insertions lie within 45.0 ps at SS and 32.1 ps at FF (target 60
+ps), and the mean insertions within 36.1 and 21.8 ps. On the command's own
+register pins at SS, the largest latency gaps between the trees were
+clk_half over clk_ref 78.0 ps, clk_half over clk_quarter 65.7 ps and
+clk_quarter over clk_ref 61.3 ps in signoff-3. These bound the skew of a
+path between the domains, and were not measured on the paths themselves.
