@@ -278,3 +278,24 @@ register pins at SS, the largest latency gaps between the trees were
 clk_half over clk_ref 78.0 ps, clk_half over clk_quarter 65.7 ps and
 clk_quarter over clk_ref 61.3 ps in signoff-3. These bound the skew of a
 path between the domains, and were not measured on the paths themselves.
+
+Release run
+===========
+
+The release run is ``signoff run signoff/rcal.toml --release -j 12 --out
+build/signoff/release`` at commit e0b648b, on the same build as signoff-4,
+with ``signoff/pending`` holding the gate-level miss. It took 10 minutes
+and ended in **SIGNOFF FAIL**: 29 checks passed, among them record (22 of
+22 figures within their band of signoff-4's), rebuilt (5 of 5 committed
+hand-off views equal to the rebuilt ones) and goals (die area 28,995 um2
+against at most 29,000), and gatesim failed as in signoff-4. A release run
+admits no open item, so the pending row makes it fail, although the
+command printed each failing item with its pending reason. frozen,
+antenna, levels and faults had nothing to judge.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   FAIL  gatesim      9 of 18 items passed, 490 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL rcal (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, levels, faults

@@ -5,100 +5,185 @@ chip. It learns the gain, phase and fractional delay of each of 16 receive
 chains against the group's reference chain from live uplink samples and writes
 them to the beamformer's weight port. It is one flat block (`rcal`) in ASAP7
 with eight SRAM macros (five 256x64 capture SRAMs and, at the chosen
-`LANES` = 3, three 64x64 register files; the plan's nine assumed four lanes), a 983.04 MHz core clock
-with half- and quarter-rate clocks divided on the block, an asynchronous
-100 MHz register ring, and a scan shift mode.
+`LANES` = 3, three 64x64 register files; the plan's nine assumed four
+lanes), a 983.04 MHz core clock with half- and quarter-rate clocks divided
+on the block, an asynchronous 100 MHz register ring, and a scan shift mode.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed and filled database of run route-6 after its ECO
-(eco-4, commit `096b53a`).
+The picture is the routed and filled database of run route-7 after its ECO
+(eco-5), built at commits `5db5ba9` (to detailed routing) and `528faca`
+(ECO and finishing). `runs/units.png` shows the same placement
+with the cells coloured by unit.
 
-The design is **signed off**: the whole sign-off run signoff-3
-(`runs/signoff.rst`) ended in SIGNOFF PASS on the routed, ECO-repaired and
-filled database of run route-6 at commit `096b53a`, with an empty pending
-list. Route-6 took the frozen RTL from synthesis to GDS: a power grid with
-via cut pitches for the DRC deck, scan chains ordered by clock tree, shift
-hold repaired at the clock tree, detailed routing with no violation, and a
-routed ECO that splits nets over 290 ps of slew on their extracted wires
-and repairs hold in both modes. At sign-off, setup slack is +23.18 ps (func,
-SS), hold slack +9.01 ps (FF, both modes), the worst slew 272.7 ps, clock
-skew 78.0 ps, and DRC finds no judged marker. Each figure below names the
-run in `runs/` that produced it, and the run table there gives each run's
-commit. The RTL has not changed since `be363ae`.
+## Status
+
+The design is **not signed off** at release 1.0, for one open item. It
+was rebuilt from an empty build folder (route-7, whose routed database is
+identical to route-6's, then eco-5, the finishing stage and the hand-off
+views), and every own check passed. The whole sign-off run signoff-4 passed
+28 checks and failed one: the gate-level bench on the final netlist fails
+from one of its three random starts, because `wt_valid` is still high 12
+clk_ref cycles into a reset. The miss is latent in the frozen RTL and
+stands in `signoff/pending`. The release run (`signoff run
+signoff/rcal.toml --release`) on the same build passed 29 checks and failed
+the same one, since a release admits no open item. The layout, timing,
+power and DRC figures meet every target. The records are `runs/route.rst`
+(route-7), `runs/eco.rst` (eco-5) and `runs/signoff.rst` (signoff-4 and
+the release run), and `runs/signoff.csv` holds signoff-4's figures. Every
+figure below names the run that produced it, and the run table in
+`runs/README.rst` gives each run's commit. The RTL has not changed since
+`be363ae`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 9 of 9 runs pass | bench (signoff `--only design,bench`) | closed |
-| Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | function | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | function | closed |
-| Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | bench test=workload | closed |
-| Four-state reset check | no unknown control output | passes | tests/xprop | closed |
-| Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the placed database and on the final database of eco-4 (`make final_scan_check`) | scan-shift, eco-4 | closed |
-| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-3 | closed |
-| Cells | about 50,000 (limit 100,000) | 81,099 after synthesis | synth-lanes | open: above the estimate |
-| Placed setup, clk_ref | within 5% (-51 ps) | -0.35 ps (TNS -0.35 ps) | place-4 | closed |
-| Setup and hold after the clock tree, placement parasitics | slack at least 0 | SS setup +5.11 ps, hold +29.87 ps; FF hold +10.14 ps (each corner in a session of its own) | cts-4 | closed for this stage |
-| Global routing on the narrowed via stacks | no overflow | 0 overflow, 19.5% usage; setup -11.46 ps after repair on global-route parasitics | route-4 | closed |
-| Global routing, route-5 grid and scan order | no overflow | 0 overflow, 19.74% usage; setup -3.39 ps after repair | route-5 | closed |
-| Shift hold at the clock tree | slack at least 0 | FF shift hold -37.63 ps repaired to +9.93 ps (767 buffers), func setup unchanged at -1.25 ps | cts-7 | closed for this stage |
-| Global routing, route-6 | no overflow | 0 overflow, 19.76% usage; setup -3.34 ps after repair | route-6 | closed |
-| Detailed routing, route-6 | no violation | 0 violations after eight passes (39 min) | route-6 | closed |
-| Detailed routing, route-5 | no violation | 0 violations after seven passes (1 h 28 min) | route-5 | closed |
-| Detailed routing | no violation | 0 violations after seven passes (1 h 20 min); route-2 and route-3 were stopped at 7,854 and 7,710 | route-4 | closed |
-| Setup and hold on extracted parasitics, flow's own timing | slack at least 0 | SS setup +16.73 ps; FF hold +3.90 ps at the fast corner alone before the hold ECO, which then inserted 76 hold buffers | route-4 (eco stage) | closed for func |
-| Setup and hold, both modes, SS and FF, extracted | slack at least 0 | func setup +23.18 ps (SS); hold +9.01 ps at FF in both modes, met at SS, TT and FF (signoff-1: shift hold -57.5 ps) | signoff-3 | closed |
-| Max slew, extracted | at most 320 ps | 272.7 ps at FF after the ECO split three select lines (signoff-2: 321.3 ps on six loads of `net10341`) | signoff-3 | closed |
-| Skew and insertion per domain | 80 ps, 350/420 ps, within 60 ps | sign-off: clock skew 78.0 ps, latency 277.1 ps, port skew 36.4 ps, clock-pin slew 22.6 ps (signoff-3); own script (`make clock_report`) on the final database of eco-4: skew at most 49.0 ps at SS and 37.0 ps at FF, insertion at most 306.5 ps, mean insertions within 35.8 ps (SS) and 21.5 ps (FF), all pass | signoff-3, eco-4 | closed |
-| Port budgets per group | each group within its budget at SS and FF | every group passes (`make port_timing`), e.g. tap inputs setup 453.3 ps, hold 20.6 ps at FF | eco-4 | closed |
-| SLVT share | at most 32% | 5.5% of 85,026 cells in the final netlist of eco-4 (`make slvt_share`) | eco-4 | closed |
-| Outline | 3:2, 54% starting utilization | 205.96 x 137.16 um core (1.50:1), 54.0% | place-4 | closed |
-| Static IR drop | 3% per rail | 1.28% (8.9 mV) at 53.3 mW | signoff-3 | closed |
-| DRC, LVS, antennas | no marker | DRC: 0 judged markers (signoff-1: 7,976 in the power grid); LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-3 | closed |
-| Power grid alone through the DRC deck | no marker | 3 of 3 items pass on four draws of 59 windows (`make grid_drc`) | route-6 | closed |
-| CI time | about 20 minutes | 8.0 minutes from a fresh clone with an empty HOME, function checks and flow side by side (16.6 minutes at `c277611` on an earlier machine) | CI rehearsal at `ccd0209` | closed |
+| Bench on RTL | all runs pass | 9 of 9 runs pass | signoff-4 | closed |
+| Gate-level bench on the final netlist | all runs pass | 9 of 18 pass: every test fails from random start 3 (`wt_valid` high 12 clk_ref cycles into a reset); starts 1, 2 and all ones pass | signoff-4 | **open** (pending) |
+| Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | signoff-4 | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff-4 | closed |
+| Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | signoff-4 | closed |
+| Four-state reset check | no unknown control output | passes | eco-5 (`make xprop`) | closed |
+| Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the final database | eco-5 (`make final_scan_check`) | closed |
+| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-4 | closed |
+| Cells | about 50,000 (limit 100,000) | 82,401 after synthesis, 85,022 placed | signoff-4 | open: above the estimate |
+| Setup, both modes, SS, TT and FF, extracted | slack at least 0 | +23.19 ps (func, SS) | signoff-4 | closed |
+| Hold, both modes, SS, TT and FF, extracted | slack at least 0 | +8.93 ps (func, FF), +8.09 ps (shift, FF) | signoff-4 | closed |
+| Max slew, capacitance | 320 ps, 23.04 fF | 272.7 ps at FF, 16.3 fF | signoff-4 | closed |
+| Skew per domain | 80 ps | clk_ref 37.4, clk_half 44.5, clk_quarter 49.0, clk_ring 6.6 ps at SS (own clock report, macro pins included); clk_scan, which spans the three core trees, 82.4 ps with macro pins and 78.1 ps on register pins (the command's clock skew) | eco-5, signoff-4 | closed |
+| Insertion delay | 350 ps on clk_ref, 420 ps on the divided clocks | largest insertion 261.4, 306.5 and 290.0 ps at SS | eco-5 | closed |
+| Insertion spread between core domains | within 60 ps at SS and FF | largest insertions within 45.0 ps (SS) and 32.1 ps (FF); mean insertions within 36.1 and 21.8 ps | eco-5 | closed |
+| Port budgets per group | each group within its budget at SS and FF | every group passes in both modes (`make port_timing`); lowest hold slack 10.8 ps (ring_in, FF) | eco-5 | closed |
+| Hand-off views against flat timing | within 35 ps per group | 36 of 36 slacks agree, largest difference +30.0 ps (weight hold, SS) | eco-5 (`make handoff`) | closed |
+| SLVT share | at most 32% | 5.5% of 85,022 cells | eco-5 | closed |
+| Outline | 3:2, 54% starting utilization, die at most 29,000 um2 | 208.12 x 139.32 um die (28,995 um2), core 1.50:1 at 54.0% | signoff-4 | closed |
+| Static IR drop | 3% per rail | VSS 1.28% (8.9 mV), VDD 0.69% (4.8 mV) at 53.3 mW | signoff-4 | closed |
+| DRC, LVS, antennas | no marker | DRC: 0 judged markers on 59 of 294 windows; LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-4 | closed |
+| Detailed routing | no violation | 0 after eight passes; ECO routes clean at the first attempt in all three rounds | route-7, eco-5 | closed |
+| CI time | about 20 minutes | 8.0 minutes from a fresh clone with an empty HOME | CI rehearsal at `ccd0209` | closed |
 
-Open items of the sign-off command would be listed in `signoff/pending`, which is empty since signoff-3.
+Open items of the sign-off command stand in `signoff/pending`, which holds
+one row, the gate-level bench on the final netlist.
 
 Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst`,
 `runs/xprop-bad-input.rst`, `runs/scan-shift.rst`).
 
-### Known weaknesses
+## Clock skew: what each figure measures
 
-- Until route-4 the rail-to-M9 via stacks were as wide as the M9 straps
-  and blocked the vertical layers under them. Detailed routing of route-2
-  and route-3 was stopped for that reason. The hold buffers that cts-3 had
-  added with both corners loaded were not the cause, since route-3 on cts-4,
-  with 1,581 instead of 2,682 of them, gave the same counts.
-- The lane accumulators' 32-bit adders are ripple carry chains and meet timing
-  only with SLVT cells. They were the worst setup paths at global route.
-  After extraction of route-4 the worst setup slack at SS was +16.73 ps.
-- Of the seven ECO routes so far, five stopped once on DRT-1231, on the
-  scan-enable pin of a flop that no change touched. The three func rounds
-  of route-5 and route-6 all stopped on the same pin; both shift rounds of
-  route-6 routed at the first attempt. The stage restarts the session with
-  that pin's net rerouted, which costs a detailed route (about 20 minutes)
-  each time; the cause was not found.
+The sign-off command's clock skew (`clock_skew_ns`, 78.1 ps in signoff-4)
+is not the skew of one domain. It is the largest, over clocks, modes and
+corners, of the spread of register clock-pin latencies of one clock, with
+macro pins and clock gates left out. In signoff-4 it is clk_scan in the
+shift mode at SS, which reaches the sinks of all three core trees, so it
+measures the spread across the trees. The skew of each domain, against the
+80 ps target, comes from the project's clock report (`make clock_report`,
+macro clock pins included): at SS clk_ref 37.4 ps, clk_half 44.5 ps,
+clk_quarter 49.0 ps and clk_ring 6.6 ps, and at FF 35.0, 36.9, 35.7 and 4.8
+ps (eco-5). The specification allows the three core trees to lie 60 ps
+apart, so clk_scan's skew is bounded by 80 + 60 ps and carries no target of
+its own; it reads 82.4 ps with macro pins. Between the core domains the
+command gives no figure per pair of clocks. On its register pins at SS the
+largest latency gaps were clk_half over clk_ref 78.0 ps, clk_half over
+clk_quarter 65.7 ps and clk_quarter over clk_ref 61.3 ps (signoff-3, same
+trees). These bound the skew of a path between two domains, and were not
+measured on the paths themselves (`runs/signoff.rst`, signoff-4).
+
+## Known weaknesses
+
+- Gate-level simulation of the final netlist fails from one of its three
+  random starts (signoff-4, pending): `wt_valid` is still high 12 clk_ref
+  cycles into a reset. The reset reaches the weight register through the
+  clk_ref and clk_quarter synchronizers while clk_quarter still runs at its
+  normal rate, which takes up to about 14 cycles. The bench allows 12 and
+  the specification gives no bound. The miss is latent in the frozen RTL;
+  eco-4's netlist drew another start state and passed in signoff-3.
+- Setup margin is +23.19 ps at SS (signoff-4). The limiting paths are the
+  lanes' 32-bit accumulate adders, one core cycle from the registered
+  product through 18 majority carry stages (about 561 ps of the 935 ps data
+  path) and the sign-extended top bits to the sum register. Every logic
+  cell on the worst path is already SLVT; the lanes use 1,244 of the
+  block's 4,653 SLVT cells (lane 0 326, lane 1 613, lane 2 305). A prefix
+  or carry-select adder, or forming the 11 top bits as sum, sum + 1 and
+  sum - 1 selected by the carry, would raise the margin within the one-cycle
+  loop; a pipeline cut is not allowed, since the same-entry forward must
+  close in one cycle. Clocking the sum registers later (useful skew) would
+  recover the 33 ps by which their capture clock is early.
+- The ECO's restart on DRT-1231 stays in its make recipe as a logged guard.
+  Its cause was found in the router (`runs/eco.rst`, eco-5): a net that
+  keeps its wires takes a pin into a routing worker wherever a wire end on
+  the worker's boundary lies on the pin, while the pin's access is built
+  only from access points inside that worker. The ECO now reroutes every
+  kept wire that meets a pin on a gcell line away from the pin's access
+  point (31, 15 and 14 nets in eco-5's three rounds), and no restart fired.
+- The hand-off SDC of the shift mode needs the kit's clock-gate Liberty
+  with the `when` condition of the clock arc removed, as the flow and the
+  sign-off run use it. With the kit's file unchanged, OpenSTA passes no
+  clock edge through a gate whose test enable is held at 1, and 16,073
+  endpoints are left unclocked. The func SDC loads clean with the kit's
+  Liberty alone.
+- The Liberty views carry nominal arcs and only the late clock-to-output
+  delay, so they are optimistic for output hold by up to 30 ps at SS and
+  20 ps at FF against the flat block (`doc/integration.rst`, section 6).
 - The sign-off DRC runs the deck on 59 of the die's 294 windows of 10 um
-  (its own sampling); the final GDS passed on three draws (signoff-3 and
-  seeds 2 and 3), and the grid alone on four.
-- Clock skew at sign-off is 78.0 ps against the limit of 80 ps
-  (signoff-3), so a change of the tree has 2 ps to spare.
-- The ECO's func round repairs hold before the wires of the nets it split
-  for slew are extracted, so it reads the paths through those loads as
-  faster than they are; it added 121 hold buffers where eco-3, without
-  the split, added 42.
+  (its own sampling). The final GDS of eco-4 passed on three draws; that of
+  eco-5 on one (signoff-4).
 - The register-file and SRAM views are the kit's fake macros, with the
-  project's own simulation models.
+  project's own simulation models and typical-only timing views, so every
+  figure that depends on them is an estimate.
+- The cell count (82,401 synthesized) stays above the plan's estimate of
+  about 50,000; the limit is 100,000.
+- The clock-tree script's comment places the divider gates beside the
+  clk_ref entry; they are placed at the centre of the core
+  (specification, section 8). The comment was left, since a change of the
+  script would rerun every stage from the clock tree.
+
+## Release 1.0
+
+Release 1.0 is commit `e0b648b`, at which the release run ran. The
+commits after it change only documents and run records.
+
+The release contains:
+
+| Part | Where |
+|---|---|
+| RTL, testbench, reference model, constraints by mode | `rtl/`, `tb/`, `model/`, `constraints/` |
+| Synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts | `flow/` |
+| Hand-off views (LEF, Liberty at SS and FF, SDC for func and shift), each with a header naming its generator | `handoff/`; `make handoff` rebuilds them with the GDS, both netlists, the SPEF and a manifest in `build/flow/handoff/` |
+| Specification, interface, integration notes, design review | `doc/` |
+| Run table and records, the layout pictures, signoff-4's figures | `runs/` |
+| Sign-off configuration, locked limits, pending list | `signoff/` |
+
+Closed: every layout, timing, clock, power, IR-drop, DRC, LVS, crossing,
+coverage, mutant and throughput target, the hand-off views and their check,
+and every own check, all on the build of route-7 and eco-5.
+
+Open, with its figure and reason:
+
+| Item | Figure | Reason |
+|---|---|---|
+| Gate-level bench on the final netlist (`signoff/pending`) | 9 of 18 runs pass; random start 3 fails all 9 tests at 12.2 ns | `wt_valid` clears up to about 14 clk_ref cycles into a reset, the bench allows 12, and the specification gives no bound; a fix needs review of the specification, the bench or the RTL |
+| clk_scan skew with macro pins | 82.4 ps at SS (78.1 ps on register pins) | spans the three core trees, which may lie 60 ps apart; no target of its own |
+| SRAM and register-file views | typical only | the kit's fake macros; every figure that depends on them is an estimate |
+| Cell count | 82,401 | above the plan's estimate of about 50,000 (limit 100,000) |
+
+The other weaknesses are listed above. To rebuild the release from a clean
+checkout, link `build/` to an empty folder and run
+
+    make FLOW_THREADS=4 THREADS=8 JOBS=12 signoff
+    signoff run signoff/rcal.toml --release -j 12
+
+The thread counts are part of each stage's content stamp, and the stages
+repeat exactly at those counts. The first command takes about three hours
+on this machine and ends with the sign-off run; the second repeats the run
+with the release bars.
 
 ## Tools
 
 The project needs the installed tools of this machine: `signoff` (the
 sign-off command; only its SIGNOFF PASS is sign-off), OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
+OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 ## Layout of the repository
 
@@ -110,11 +195,12 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated stimulus and expected results (`tests/cases`, from `tests/gen_cases.py`) and the four-state reset check |
 | `constraints/` | SDC by mode (`rcal_func.sdc`, `rcal_shift.sdc`) and their shared parts |
-| `flow/` | synthesis settings and the project's OpenROAD stages |
-| `scripts/` | the project's own measurements: skew and insertion, SLVT share, port timing |
+| `flow/` | synthesis settings, the project's OpenROAD stages and the hand-off rules |
+| `scripts/` | the project's own measurements: skew and insertion, SLVT share, port timing, hand-off check, integration tables |
+| `handoff/` | the committed text views for the chip top: LEF, Liberty at SS and FF, SDC per mode |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, layout pictures and the sign-off figures |
 
 ## Building and testing
 
@@ -127,28 +213,29 @@ sign-off command, the four-state reset check, and the flow through
 placement with the floorplan and scan check, the scan shift simulation and
 `signoff run --early` on the placed database. The function checks and the
 flow run side by side (three make jobs). A run from a fresh clone took 8.0
-minutes at `ccd0209` (16.6 minutes at `c277611` on an earlier machine). `build/` holds every output and can be a link to a cache
-folder.
+minutes at `ccd0209`. `build/` holds every output and can be a link to a
+cache folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish`, `make views`
-(hand-off Liberty per corner), `make grid_drc` (the power grid alone through
-the sign-off DRC, right after the grid stage), `make backend_checks`, and
-`make signoff`,
-which rebuilds everything to GDS, runs every own check (skew and insertion,
-SLVT share, port timing, floorplan, scan shift, four-state reset) and then the
-whole sign-off, and fails if any of them failed. Each stage reruns only when
-the content of its inputs changes. In route-6, at four threads to placement
-and eight after, synthesis to detailed route took about 65 minutes, the ECO
-about an hour (one restart on DRT-1231 included), and the sign-off run 11
-minutes.
+(Liberty per corner), `make handoff` (every hand-off view with its
+manifest, followed by the hand-off check), `make handoff_check`,
+`make integration_figures` and `make integration_tables RUN=NAME` (the
+figure tables of the integration notes), `make unit_picture`,
+`make grid_drc` (the power grid alone through the sign-off DRC, right
+after the grid stage), `make backend_checks`, and `make signoff`, which
+rebuilds everything to GDS, runs every own check (skew and insertion, SLVT
+share, port timing, floorplan, scan shift, four-state reset), builds the
+hand-off views with their check, and then runs the whole sign-off, and
+fails if any of them failed. Each stage reruns only when the content of
+its inputs changes. In route-7 and eco-5, at four threads to placement and
+eight after, synthesis to detailed route took 1 h 36 min, the ECO with the
+finishing stage and the hand-off views 1 h 13 min, and the own checks with
+the sign-off run 23 minutes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `be363ae` (`LANES` = 3). No run since has called
-for an RTL change: the setup misses left after placement are in the lane
-adders and close with threshold swaps. Line and branch coverage stand at
-99.4% and 98.2%, and coverage is part of `make test`. The frozen netlist gives
+The RTL is frozen at commit `be363ae` (`LANES` = 3). The frozen netlist gives
 these figures at 54% starting utilization:
 
 | Item | Value |
@@ -159,4 +246,5 @@ these figures at 54% starting utilization:
 | Die | 208.12 x 139.32 um (28,995 um2) |
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and is named in the run log.
+and is named in the run log. The gate-level miss of signoff-4 is such a
+test; the change it calls for has not been made.
