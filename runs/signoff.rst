@@ -204,7 +204,19 @@ and the reset takes up to about 14 clk_ref cycles to clear ``wt_valid``,
 depending on the divider's phase and the synchronizers' start state. The
 seed sets the start state of every flip-flop in the netlist, and eco-5's
 netlist, with other hold buffers than eco-4's, drew a state that
-signoff-3 did not. The specification gives no bound for this latency. The
+signoff-3 did not. The specification gives no bound for this latency.
+
+The RTL shows the same miss. The command's RTL bench binary was run with
+random start states, on test reset_start, for seeds 1 to 1,500, with the
+RTL's own assertions switched off (they fire before the reset has reached
+the capture unit from a random start, which the bench does not judge):
+
+.. code-block:: text
+
+   obj/bench +test=reset_start +period_ns=1.01725 +verilator+rand+reset+2 +verilator+seed+N +verilator+noassert
+
+13 of the 1,500 starts failed, every one with ``wt_valid high while the
+core is in reset`` at 12.207 ns, and 9 of them also at 13.224 ns. The
 miss is therefore latent in the frozen RTL and not caused by the layout,
 and it stands in ``signoff/pending``. The test is unchanged. A fix needs
 either a bound in the specification with the bench following it, or an

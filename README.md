@@ -24,8 +24,9 @@ identical to route-6's, then eco-5, the finishing stage and the hand-off
 views), and every own check passed. The whole sign-off run signoff-4 passed
 28 checks and failed one: the gate-level bench on the final netlist fails
 from one of its three random starts, because `wt_valid` is still high 12
-clk_ref cycles into a reset. The miss is latent in the frozen RTL and
-stands in `signoff/pending`. The release run (`signoff run
+clk_ref cycles into a reset. The miss is latent in the frozen RTL (13 of
+1,500 random starts of the RTL bench fail the same way) and stands in
+`signoff/pending`. The release run (`signoff run
 signoff/rcal.toml --release`) on the same build passed 29 checks and failed
 the same one, since a release admits no open item. The layout, timing,
 power and DRC figures meet every target. The records are `runs/route.rst`
@@ -96,7 +97,8 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
   cycles into a reset. The reset reaches the weight register through the
   clk_ref and clk_quarter synchronizers while clk_quarter still runs at its
   normal rate, which takes up to about 14 cycles. The bench allows 12 and
-  the specification gives no bound. The miss is latent in the frozen RTL;
+  the specification gives no bound. The miss is latent in the frozen RTL,
+  where 13 of 1,500 random starts fail the same way (`runs/signoff.rst`);
   eco-4's netlist drew another start state and passed in signoff-3.
 - Setup margin is +23.19 ps at SS (signoff-4). The limiting paths are the
   lanes' 32-bit accumulate adders, one core cycle from the registered
@@ -141,7 +143,8 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
 ## Release 1.0
 
 Release 1.0 is commit `e0b648b`, at which the release run ran. The
-commits after it change only documents and run records.
+commits after it change only documents, run records and the wording of
+the pending row.
 
 The release contains:
 
