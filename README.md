@@ -62,7 +62,7 @@ figure below names the run that produced it, and the run table in
 | Static IR drop | 3% per rail | VSS 1.28% (8.9 mV), VDD 0.69% (4.8 mV) at 53.3 mW | signoff-4 | closed |
 | DRC, LVS, antennas | no marker | DRC: 0 judged markers on 59 of 294 windows; LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-4 | closed |
 | Detailed routing | no violation | 0 after eight passes; ECO routes clean at the first attempt in all three rounds | route-7, eco-5 | closed |
-| CI time | about 20 minutes | 8.0 minutes from a fresh clone with an empty HOME | CI rehearsal at `ccd0209` | closed |
+| CI time | about 20 minutes | 7.4 minutes from a fresh clone with an empty HOME | CI rehearsal at `b607098` | closed |
 
 Open items of the sign-off command stand in `signoff/pending`, which holds
 one row, the gate-level bench on the final netlist.
@@ -215,8 +215,9 @@ It runs the model tests, the bench with coverage and mutants through the
 sign-off command, the four-state reset check, and the flow through
 placement with the floorplan and scan check, the scan shift simulation and
 `signoff run --early` on the placed database. The function checks and the
-flow run side by side (three make jobs). A run from a fresh clone took 8.0
-minutes at `ccd0209`. `build/` holds every output and can be a link to a
+flow run side by side (three make jobs). A run from a fresh clone with an
+empty HOME took 7.4 minutes at `b607098`, with the release run's sign-off
+run beside it. `build/` holds every output and can be a link to a
 cache folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
