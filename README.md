@@ -216,8 +216,7 @@ sign-off command, the four-state reset check, and the flow through
 placement with the floorplan and scan check, the scan shift simulation and
 `signoff run --early` on the placed database. The function checks and the
 flow run side by side (three make jobs). A run from a fresh clone with an
-empty HOME took 7.4 minutes at `b607098`, with the release run's sign-off
-run beside it. `build/` holds every output and can be a link to a
+empty HOME took 7.4 minutes at `b607098`. `build/` holds every output and can be a link to a
 cache folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
