@@ -311,3 +311,8 @@ antenna, levels and faults had nothing to judge.
    FAIL  gatesim      9 of 18 items passed, 490 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF FAIL rcal (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, levels, faults
+
+Two more draws of DRC windows on eco-5's GDS (``signoff run
+signoff/rcal.toml --only drc --seed N``, N = 2 and 3, each 59 of 294
+windows) passed as well: 3 of 3 items each, with 38,092 and 37,394 markers
+in the rules that stock blocks break too.

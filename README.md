@@ -128,8 +128,8 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
   delay, so they are optimistic for output hold by up to 30 ps at SS and
   20 ps at FF against the flat block (`doc/integration.rst`, section 6).
 - The sign-off DRC runs the deck on 59 of the die's 294 windows of 10 um
-  (its own sampling). The final GDS of eco-4 passed on three draws; that of
-  eco-5 on one (signoff-4).
+  (its own sampling). The final GDS of eco-5 passed on three draws
+  (signoff-4 and seeds 2 and 3), as did eco-4's.
 - The register-file and SRAM views are the kit's fake macros, with the
   project's own simulation models and typical-only timing views, so every
   figure that depends on them is an estimate.
