@@ -11,7 +11,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/integration.mk
 
-.PHONY: all test model_test bench function xprop early grid_drc scan_check final_scan_check ci_flow signoff clean
+.PHONY: all test model_test bench function xprop reset_mutant reset_states early grid_drc scan_check final_scan_check ci_flow signoff clean
 
 all: test
 
@@ -32,6 +32,15 @@ function:
 
 xprop:
 	bash tests/xprop/run.sh
+
+reset_mutant:
+	python3 tests/mutants/reset_mutant.py $(MUTANT_FLAGS)
+
+# The testbench from chosen power-up states and from 2,000 random ones
+RESET_STATES_DIR ?= build/reset_states
+
+reset_states:
+	python3 tests/reset_states/run.py --out $(RESET_STATES_DIR) --jobs $(JOBS)
 
 # ----------------------------------------------------------------------------
 # Layout through global placement, as CI runs it
@@ -56,7 +65,7 @@ ci_flow: place floorplan_check scan_check early
 # ----------------------------------------------------------------------------
 # The function checks and the flow share no files, so they run side by side
 test:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target model_test function xprop ci_flow
+	$(MAKE) --no-print-directory -j 3 --output-sync=target model_test function xprop reset_mutant reset_states ci_flow
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -65,7 +74,7 @@ test:
 # with the committed ones, come first. A miss in one of them does not stop
 # the others or the sign-off run, and the target fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_CHECKS = clock_report slvt_share port_timing floorplan_check final_scan_check xprop handoff
+SIGNOFF_CHECKS = clock_report slvt_share port_timing floorplan_check final_scan_check xprop reset_mutant reset_states handoff
 
 signoff: finish
 	@failed=""; \

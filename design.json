@@ -65,7 +65,8 @@
       "+test=reset_start",
       "+test=reset_phases",
       "+test=reset_traffic",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=reset_entry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -176,3 +176,38 @@ random starts: ``wt_valid`` was still high 12 clk_ref cycles into a reset,
 which the bench does not allow and the specification does not bound. That
 miss stands open in ``signoff/pending``; signoff-3 had passed R8 on eco-4's
 final netlist, whose random start did not reach that state.
+
+5 Findings of the sign-off runs
+===============================
+
+The sign-off runs found faults that the reviews had not. They are listed in
+the following table, with the run that showed each one.
+
+====  ========================================  ========  ==========================================  ================================
+No.   Failing case                              Severity  Fix                                         Covered by
+====  ========================================  ========  ==========================================  ================================
+F1    signoff-4, gate-level bench on eco-5's    serious   The specification now bounds each port's    bench run test=reset_entry and
+      final netlist, random start 3: every      error     reset entry (Spec 2.4). ``wt_valid`` is     every reset of the other runs,
+      run failed with ``wt_valid`` high at                low from clk_ref edge q + 8, where q is     ``make reset_states`` (directed
+      12.207 ns, 12 clk_ref edges into the                the first clk_quarter edge from edge 3,     power-up states and 2,000
+      power-up reset. The bench required                  so from edge 14 at the latest. The bench    random starts),
+      ``wt_valid`` low from edge 12. The                  finds q from ``wt_phase`` and checks the    ``make reset_mutant`` (a third
+      design clears it at edge q + 8, up to               bound exactly, and it checks every weight   clk_quarter synchronizer stage
+      edge 14, so the bench's bound of 12 was             written in reset entry against the block    is caught)
+      wrong, an error of the bench. The                   in flight.
+      specification gave no bound.
+
+F2    Directed reset entry in the estimator's   minor     The two checks moved to the top level,      bench run test=reset_entry, with
+      CORDIC or delay division (phases 2 and              where they stand only while the clk_ref     assertions on
+      3), or while the engine iterates (every             synchronizer's output is low. The RTL's
+      phase): the estimator's check that                  logic is unchanged, and synthesis gives
+      ``result_valid`` stays high while it                the same netlist.
+      works, and the engine's check that
+      ``matrix_ready`` stays high while it is
+      busy, fired. The array and the engine
+      take the reset before the units that
+      read them, so both inputs may fall in
+      reset entry. The checks were wrong, not
+      the design: every weight written in
+      those cases was the model's.
+====  ========================================  ========  ==========================================  ================================

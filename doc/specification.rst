@@ -130,6 +130,39 @@ No port accepts a transfer while the logic behind it is in reset. Tap beats
 and slot strobes are ignored, ``wt_valid`` and ``ring_out_valid`` are low, and
 ring flits that arrive are dropped.
 
+Reset entry is counted in edges of the reset's clock, from edge 1, the first
+rising edge that samples the reset low. The clk_ref synchronizer's output is
+high after edge 2, so the clk_ref flip-flops take their reset at edge 3. The
+divider keeps its normal rate through edge 14, so each divided synchronizer
+takes its first sample at its own first edge from edge 3 on. That edge is h
+(3 or 4) for clk_half and q (3, 4, 5 or 6) for clk_quarter, depending on the
+divider phase at which ``rst_n`` falls. Two edges of the domain later the
+synchronizer's output is high, and the domain's flip-flops take their reset
+on the edge after that, at h + 4 and q + 8. The ring takes its reset at
+clk_ring edge 3 in the same way. The edge from which each port is in its
+reset state is given in the following table.
+
+===================  ===========  ===================  ================================================
+Port                 Clock        Reset state from     Effect
+===================  ===========  ===================  ================================================
+``slot_strobe``      clk_ref      edge 3               a strobe first sampled high at edge 2 or later
+                                                       arms no capture
+``tap_*``            clk_half     edge h + 4 (7 or 8)  beats sampled from this edge on are dropped
+``wt_valid``         clk_quarter  edge q + 8 (11 to    low from this edge until the first weight after
+                                  14)                  the reset
+``ring_out_valid``   clk_ring     clk_ring edge 3      low from this edge, and flits sampled from this
+                                                       edge on are dropped
+===================  ===========  ===================  ================================================
+
+The worst divider phase gives edge 8 for the tap port and edge 14 for
+``wt_valid``. A weight written before the bound of ``wt_valid`` belongs to
+the block whose estimate was complete or nearly complete when ``rst_n``
+fell. Each such weight is the one that block gives for its chain, written
+once and in chain order, and the burst may stop at any chain. Units that
+are already in reset hold their results, and a block that the estimator
+starts after edge 2 cannot reach its weight burst before the estimator's
+reset, so no other weight appears.
+
 2.5 Modes
 ---------
 

@@ -541,7 +541,6 @@ module estimator
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(working && state != STATE_WRITE && state != STATE_FINISH && !result_valid));
       assert (!(divide_start && divide_busy));
     end
   end

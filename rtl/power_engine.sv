@@ -536,7 +536,6 @@ module power_engine
       assert (!(read && matrix_release));
       assert (!(row_done && captured.load));
       assert (!(take && !matrix_ready));
-      assert (!(busy && !matrix_ready));
     end
   end
 

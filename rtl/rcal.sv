@@ -277,4 +277,21 @@ module rcal
   assign scan_out      = '0;
   assign scan_ring_out = 1'b0;
 
+  // ---------------------------------------------------------------------------
+  // Checks across units
+  // ---------------------------------------------------------------------------
+  // A core reset clears the array from clk_ref edge 3, the engine by edge 8
+  // and the estimator by edge 14 (Specification, section 2.4). The engine's
+  // matrix and the estimator's result may therefore fall while the unit that
+  // reads them still runs, so these hold only while rst_ref is low.
+  engine_matrix_held: assert property (
+    @(posedge clk_half) disable iff (rst_half || rst_ref)
+    !(u_engine.busy && !matrix_ready));
+
+  estimator_result_held: assert property (
+    @(posedge clk_quarter) disable iff (rst_quarter || rst_ref)
+    !(u_estimator.working && !result_valid
+      && u_estimator.state != u_estimator.STATE_WRITE
+      && u_estimator.state != u_estimator.STATE_FINISH));
+
 endmodule

@@ -343,3 +343,38 @@ or no routed net. On the placed database of route-6 it printed
 ``SystemExit: no gcell grid in .../place.odb: it has not been routed`` and
 ended with exit code 1; on route-6's ``eco_swap.odb`` it read 84,246 routed
 nets and listed 31.
+
+Reset-entry checks on faulty inputs
+===================================
+
+The reset-entry checks of the testbench, ``make reset_mutant`` and ``make
+reset_states`` were each run on patched copies of the sources in a scratch
+folder. Every faulty copy failed, as listed in the following table.
+
+=====================  ==========================================  ====================================================================
+Check                  Faulty input                                Printed
+=====================  ==========================================  ====================================================================
+bench, weights         expected gain of write 8 changed by 1       weight write 8: chain 8 gain 1499 ..., expected ... gain 1498
+bench, weights         first reset case's resume index set to 0    unexpected weight write in reset entry, chain 7 ...
+bench, ring            ring reset synchronizer of one stage        ring flit 83050005 on edge 2 of a ring reset: valid 0 ...
+bench, ring            ring reset synchronizer of three stages     ring_out_valid high after edge 3 of a ring reset
+bench, wt_valid        clk_quarter synchronizer of one stage       weight burst ended at edge 8 of a reset, before chain 15 and before
+                                                                   edge 12
+reset_mutant           mutation replaced by a two-stage copy       RESET MUTANT FAIL: 2-stage clk_quarter reset synchronizer not
+                       (no change)                                 killed (make exits with an error)
+reset_states, deposit  divider count write removed                 24 of 78 failed: power-up state ... not held before the first
+                                                                   clk_ref edge
+reset_states, strobe   strobe bound 3 taken as 2, and as 4         8 of 8 failed: slot strobe flip-flops in reset from edge 3,
+                                                                   expected 2 (4)
+reset_states, tap      tap bound h + 4 taken as h + 3, and h + 5   8 of 8 failed: capture flip-flops in reset from edge 7, expected
+                                                                   h + 3 = 6 (h + 5 = 8)
+reset_states, asserts  ``$assertoff`` removed                      149 of 200 starts fail on RTL assertions before the reset ends
+reset_states, asserts  divider assertion broken at 20 us           20 of 20 fail at 20,001 ns (assertions are on after the reset)
+reset_states, asserts  ``$asserton`` condition never met           10 of 10: assertions never switched on
+=====================  ==========================================  ====================================================================
+
+The shift hand-off SDC's check fails on the previous shift SDC with the
+kit's Liberty (``There are 16073 unconstrained endpoints``, ``check_setup
+found problems``) and, with one gate's SE line removed, on 12,553
+unconstrained endpoints. The SDC writer stops on the func constraints,
+which do not hold SE at 1 (``SE is not held at 1``, 13 times, exit 1).

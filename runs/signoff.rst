@@ -222,6 +222,14 @@ and it stands in ``signoff/pending``. The test is unchanged. A fix needs
 either a bound in the specification with the bench following it, or an
 RTL change that clears ``wt_valid`` sooner, and both need review.
 
+The bench's bound of 12 edges was later found to be an error of the bench
+(``runs/reset-entry.rst``). The design clears ``wt_valid`` at clk_ref edge
+q + 8 of the reset, where q is the first clk_quarter edge from edge 3, so
+at edge 14 at the latest, and the weights written before that belong to the
+block in flight. The specification now states that bound (section 2.4) and
+the bench checks it exactly. signoff-4's record and its failing run are kept
+as they were.
+
 The figures of signoff-3 and signoff-4 are given in the following table.
 
 ==========================  ===============  ===============
@@ -291,10 +299,11 @@ clk_half over clk_ref 78.0 ps, clk_half over clk_quarter 65.7 ps and
 clk_quarter over clk_ref 61.3 ps in signoff-3. These bound the skew of a
 path between the domains, and were not measured on the paths themselves.
 
-Release run
-===========
+Release run of release candidate 1.0-rc1
+========================================
 
-The release run is ``signoff run signoff/rcal.toml --release -j 12 --out
+Commit e0b648b, first cut as release 1.0, is release candidate 1.0-rc1,
+since its release run failed. The release run is ``signoff run signoff/rcal.toml --release -j 12 --out
 build/signoff/release`` at commit e0b648b, on the same build as signoff-4,
 with ``signoff/pending`` holding the gate-level miss. It took 10 minutes
 and ended in **SIGNOFF FAIL**: 29 checks passed, among them record (22 of

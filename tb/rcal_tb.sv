@@ -25,6 +25,8 @@ module rcal_tb;
   localparam logic [7:0] CMD_MEASURE      = 8'h0C;
   localparam logic [7:0] CMD_FIRST_CYCLE  = 8'h0D;
   localparam logic [7:0] CMD_FLIT         = 8'h0E;
+  localparam logic [7:0] CMD_ENTRY        = 8'h0F;
+  localparam logic [7:0] CMD_ENTRY_END    = 8'h10;
 
   localparam int FLAG_EXTRA_STROBE = 'h01;
   localparam int FLAG_BEAT_ERROR   = 'h02;
@@ -41,6 +43,9 @@ module rcal_tb;
   localparam int CLOCK_REF     = 0;
   localparam int CLOCK_QUARTER = 1;
   localparam int CLOCK_RING    = 2;
+
+  localparam int ENTRY_BEAT   = 0;
+  localparam int ENTRY_WEIGHT = 1;
 
   // The latency from rst_n low to divided clocks at the clk_ref rate is not
   // specified. Half the minimum reset length is allowed.
@@ -231,6 +236,12 @@ module rcal_tb;
   // ---------------------------------------------------------------------------
   // Divided-clock periods and reset behaviour at the ports
   // ---------------------------------------------------------------------------
+  // The edges of a reset are numbered from edge 1, the first clk_ref rising
+  // edge that samples rst_n low, and low_cycles holds the number of the
+  // current edge. The phase of a reset is the number of clk_ref edges from
+  // the last clk_quarter edge to the edge after which rst_n falls.
+  localparam int NO_BOUND = 1 << 30;
+
   int low_cycles;
   int high_cycles;
   int half_gap;
@@ -238,6 +249,15 @@ module rcal_tb;
   bit half_started;
   bit quarter_started;
   bit core_ready;
+  int quarter_distance;
+  int entry_phase;
+  int entry_first_quarter;
+  int entry_quarters;
+  int weight_bound;
+  bit entry_checked;
+  bit entry_open;
+  int entry_resume;
+  int resume_pending;
 
   initial begin
     low_cycles = 0;
@@ -247,12 +267,58 @@ module rcal_tb;
     half_started = 1'b0;
     quarter_started = 1'b0;
     core_ready = 1'b0;
+    quarter_distance = 0;
+    entry_phase = 0;
+    entry_first_quarter = 0;
+    entry_quarters = 0;
+    weight_bound = NO_BOUND;
+    entry_checked = 1'b0;
+    entry_open = 1'b0;
+    entry_resume = 0;
+    resume_pending = -1;
   end
 
-  always @(posedge clk_ref) begin
+  // first clk_quarter edge from edge 3 on, at the normal divider rate
+  function automatic int first_quarter_edge(input int phase);
+    return (4 - phase < 3) ? 8 - phase : 4 - phase;
+  endfunction
+
+  task automatic track_reset();
     if (!rst_n) begin
       low_cycles = low_cycles + 1;
       high_cycles = 0;
+
+      // reset entry
+      if (low_cycles == 1) begin
+        entry_phase = quarter_distance;
+        entry_checked = core_ready;
+        entry_open = core_ready;
+        entry_quarters = 0;
+        entry_first_quarter = 0;
+        weight_bound = NO_BOUND;
+        entry_resume = (resume_pending >= 0) ? resume_pending : weight_index;
+        resume_pending = -1;
+      end
+
+      // The clk_quarter synchronizer samples on the first of these edges and
+      // the estimator takes its reset on the third.
+      if (low_cycles >= 3 && quarter_seen && entry_quarters < 3) begin
+        entry_quarters++;
+        if (entry_quarters == 1)
+          entry_first_quarter = low_cycles;
+        if (entry_quarters == 3) begin
+          weight_bound = low_cycles;
+          if (entry_checked && (entry_first_quarter != first_quarter_edge(entry_phase)
+                                || weight_bound != entry_first_quarter + 8))
+            fail($sformatf("reset in phase %0d: clk_quarter edges %0d and %0d, expected %0d and %0d",
+                           entry_phase, entry_first_quarter, weight_bound,
+                           first_quarter_edge(entry_phase), first_quarter_edge(entry_phase) + 8));
+          if (trace)
+            $display("%0.3f ns: reset phase %0d, q %0d, wt_valid low from edge %0d",
+                     $realtime, entry_phase, entry_first_quarter, weight_bound);
+        end
+      end
+
       half_started = 1'b0;
       quarter_started = 1'b0;
       core_ready = 1'b0;
@@ -265,6 +331,10 @@ module rcal_tb;
       high_cycles = high_cycles + 1;
       half_gap = half_gap + 1;
       quarter_gap = quarter_gap + 1;
+      if (entry_open) begin
+        fail("rst_n released before the estimator's reset was seen");
+        entry_open = 1'b0;
+      end
 
       // divided clock periods
       if (half_seen) begin
@@ -288,25 +358,37 @@ module rcal_tb;
       if (quarter_started && quarter_seen)
         core_ready = 1'b1;
     end
-  end
+    quarter_distance = quarter_seen ? 0 : quarter_distance + 1;
+  endtask
 
   // Weight outputs change only on clk_quarter edges and stay low in reset.
   always @(negedge clk_ref) begin
     weight_bus_last <= weight_bus;
     if (rst_n && core_ready && weight_bus != {wt_valid, wt_chain, wt_gain, wt_angle, wt_delay} && !quarter_seen)
       fail("weight port changed away from a clk_quarter edge");
-    if ((low_cycles >= 12 || (rst_n && !quarter_started)) && wt_valid)
-      fail("wt_valid high while the core is in reset");
+    if (low_cycles >= weight_bound && wt_valid)
+      fail($sformatf("wt_valid high after edge %0d of a reset in phase %0d, low from edge %0d",
+                     low_cycles, entry_phase, weight_bound));
+    if (rst_n && !quarter_started && wt_valid)
+      fail("wt_valid high before clk_quarter restarts after a reset");
   end
 
   // ---------------------------------------------------------------------------
   // Weight port monitor
   // ---------------------------------------------------------------------------
+  // Each write is judged on the clk_quarter edge that ends its cycle on the
+  // port. quarter_last_edge is the edge that registered it, numbered as the
+  // reset's edges and zero before the reset.
   logic        write_last_valid;
   logic [3:0]  write_last_chain;
   int          blocks_written;
   longint      block_first_cycle;
   longint      block_last_cycle;
+  int          quarter_last_edge;
+
+  event        entry_trigger;
+  bit          entry_armed;
+  int          entry_event;
 
   initial begin
     write_last_valid = 1'b0;
@@ -314,38 +396,89 @@ module rcal_tb;
     blocks_written = 0;
     block_first_cycle = 0;
     block_last_cycle = 0;
+    quarter_last_edge = 0;
+    entry_armed = 1'b0;
+    entry_event = ENTRY_BEAT;
   end
 
-  always @(posedge clk_ref) begin
-    if (quarter_seen && rst_n && core_ready) begin
-      if (weight_bus[37]) begin
-        if (weight_index >= weight_total) begin
-          fail($sformatf("unexpected weight write chain %0d gain %0d angle %0d delay %0d",
-                         weight_bus[36:33], weight_bus[32:21], weight_bus[20:9],
-                         $signed(weight_bus[8:0])));
-        end else begin
-          if (weight_bus[36:0] != weights[weight_index][36:0])
-            fail($sformatf("weight write %0d: chain %0d gain %0d angle %0d delay %0d, expected chain %0d gain %0d angle %0d delay %0d",
-                           weight_index,
-                           weight_bus[36:33], weight_bus[32:21], weight_bus[20:9], $signed(weight_bus[8:0]),
-                           weights[weight_index][36:33], weights[weight_index][32:21],
-                           weights[weight_index][20:9], $signed(weights[weight_index][8:0])));
-          weight_index++;
-        end
-        if (weight_bus[36:33] != 0 && !(write_last_valid && write_last_chain == weight_bus[36:33] - 4'd1))
-          fail("weight writes of a block not on consecutive clk_quarter edges");
-        if (weight_bus[36:33] == 0) begin
-          if (blocks_written == 0)
-            block_first_cycle = ref_cycles;
-          block_last_cycle = ref_cycles;
-          blocks_written++;
-        end
-      end else if (write_last_valid && write_last_chain != 4'd15) begin
+  task automatic judge_write(input int limit);
+    if (weight_index >= limit) begin
+      fail($sformatf("unexpected weight write%s chain %0d gain %0d angle %0d delay %0d",
+                     entry_open ? " in reset entry," : "",
+                     weight_bus[36:33], weight_bus[32:21], weight_bus[20:9], $signed(weight_bus[8:0])));
+    end else begin
+      if (weight_bus[36:0] != weights[weight_index][36:0])
+        fail($sformatf("weight write %0d: chain %0d gain %0d angle %0d delay %0d, expected chain %0d gain %0d angle %0d delay %0d",
+                       weight_index,
+                       weight_bus[36:33], weight_bus[32:21], weight_bus[20:9], $signed(weight_bus[8:0]),
+                       weights[weight_index][36:33], weights[weight_index][32:21],
+                       weights[weight_index][20:9], $signed(weights[weight_index][8:0])));
+      weight_index++;
+    end
+    if (weight_bus[36:33] != 0 && !(write_last_valid && write_last_chain == weight_bus[36:33] - 4'd1))
+      fail("weight writes of a block not on consecutive clk_quarter edges");
+    if (weight_bus[36:33] == 0) begin
+      if (blocks_written == 0)
+        block_first_cycle = ref_cycles;
+      block_last_cycle = ref_cycles;
+      blocks_written++;
+      if (entry_armed && entry_event == ENTRY_WEIGHT && !entry_open)
+        -> entry_trigger;
+    end
+  endtask
+
+  task automatic watch_weights();
+    if (rst_n && core_ready) begin
+      if (weight_bus[37])
+        judge_write(weight_total);
+      else if (write_last_valid && write_last_chain != 4'd15)
         fail("weight burst ended before chain 15");
-      end
       write_last_valid = weight_bus[37];
       write_last_chain = weight_bus[36:33];
+    end else if (entry_open) begin
+      // Writes registered before the estimator's reset belong to the block
+      // in flight. The rest of that block is skipped.
+      if (quarter_last_edge >= weight_bound) begin
+        if (trace)
+          $display("%0.3f ns: reset entry closed at write %0d, resuming at write %0d",
+                   $realtime, weight_index, entry_resume);
+        weight_index = entry_resume;
+        write_last_valid = 1'b0;
+        entry_open = 1'b0;
+      end else begin
+        if (weight_bus[37])
+          judge_write(entry_resume);
+        else if (write_last_valid && write_last_chain != 4'd15)
+          fail($sformatf("weight burst ended at edge %0d of a reset, before chain 15 and before edge %0d",
+                         quarter_last_edge, weight_bound));
+        write_last_valid = weight_bus[37];
+        write_last_chain = weight_bus[36:33];
+      end
     end
+    quarter_last_edge = rst_n ? 0 : low_cycles;
+  endtask
+
+  always @(posedge clk_ref) begin
+    track_reset();
+    if (quarter_seen)
+      watch_weights();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring output in reset
+  // ---------------------------------------------------------------------------
+  // Edges of a ring reset are numbered like those of rst_n, on clk_ring. The
+  // node's output register takes its reset on edge 3.
+  int ring_low_edges;
+
+  initial ring_low_edges = 0;
+
+  always @(posedge clk_ring)
+    ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
+
+  always @(negedge clk_ring) begin
+    if (ring_low_edges >= 3 && ring_out_valid)
+      fail($sformatf("ring_out_valid high after edge %0d of a ring reset", ring_low_edges));
   end
 
   // ---------------------------------------------------------------------------
@@ -490,6 +623,88 @@ module rcal_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets at a point of the data flow
+  // ---------------------------------------------------------------------------
+  // rst_n falls entry_offset clk_ref edges after the edge that samples the
+  // event, so edge 1 of the reset is the edge after that.
+  bit entry_busy;
+  int entry_which;
+  int entry_expected_phase;
+  int entry_offset;
+
+  initial begin
+    entry_busy = 1'b0;
+    entry_which = RESET_CORE;
+    entry_expected_phase = 0;
+    entry_offset = 0;
+  end
+
+  // A read of ID and a flit that passes the node are taken on edges 1 and 2
+  // of the ring reset and must come out as usual. The reads after them are
+  // dropped, which the ring monitor checks.
+  task automatic entry_ring();
+    logic [31:0] sent [RING_RESET_CYCLES];
+    sent[0] = flit(OP_READ, REG_ID, 16'h0000);
+    sent[1] = {OP_WRITE, 1'b0, 5'd3, REG_SMOOTH_SHIFT, 16'h0005};
+    for (int i = 2; i < RING_RESET_CYCLES; i++)
+      sent[i] = flit(OP_READ, REG_ID, 16'h0000);
+
+    @(posedge clk_ring);
+    #(RING_DELAY);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b1;
+    ring_in_data = sent[0];
+    for (int edge_number = 1; edge_number <= RING_RESET_CYCLES; edge_number++) begin
+      @(posedge clk_ring);
+      #(RING_DELAY);
+      if (edge_number < RING_RESET_CYCLES) begin
+        ring_in_data = sent[edge_number];
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        #1.0;
+        ring_rst_n = 1'b1;
+      end
+      @(negedge clk_ring);
+      if (edge_number == 1 && !(ring_out_valid && ring_out_data === {OP_READ, 1'b1, 5'd0, REG_ID, ID_VALUE}))
+        fail($sformatf("ring read on edge 1 of a ring reset: valid %0d flit %08h", ring_out_valid, ring_out_data));
+      if (edge_number == 2 && !(ring_out_valid && ring_out_data === passed_flit(sent[1])))
+        fail($sformatf("ring flit %08h on edge 2 of a ring reset: valid %0d flit %08h, expected %08h",
+                       sent[1], ring_out_valid, ring_out_data, passed_flit(sent[1])));
+    end
+
+    // the node takes flits from the fourth clk_ring edge after the release
+    repeat (4) @(posedge clk_ring);
+  endtask
+
+  task automatic entry_reset();
+    @(entry_trigger);
+    entry_armed = 1'b0;
+    repeat (entry_offset) @(posedge clk_ref);
+    #(INPUT_DELAY);
+    if (quarter_distance != entry_expected_phase)
+      fail($sformatf("reset case in phase %0d, expected phase %0d", quarter_distance, entry_expected_phase));
+    if (trace)
+      $display("%0.3f ns: reset %0d clk_ref edges after the event, phase %0d", $realtime, entry_offset,
+               quarter_distance);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      if ((entry_which & RESET_RING) != 0)
+        entry_ring();
+    join
+    entry_busy = 1'b0;
+  endtask
+
+  task automatic wait_entry();
+    realtime start;
+    start = $realtime;
+    while (entry_busy && $realtime - start < WAIT_LIMIT_NS)
+      @(posedge clk_ref);
+    if (entry_busy)
+      fail("reset case never reached its event");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tap port and slot strobe
   // ---------------------------------------------------------------------------
   task automatic send_beat(input logic [1:0] group, input logic [79:0] data, input bit gaps);
@@ -584,6 +799,8 @@ module rcal_tb;
         break;
       end
       send_snapshot(blocks[block*SNAPSHOTS + n], ((flags & FLAG_BEAT_ERROR) != 0) && n == 60, gaps);
+      if (n == SNAPSHOTS - 1 && entry_armed && entry_event == ENTRY_BEAT)
+        -> entry_trigger;
     end
     if (((flags & FLAG_BEAT_ERROR) != 0) != 0)
       send_snapshot(blocks[block*SNAPSHOTS], 1'b0, gaps);
@@ -757,6 +974,19 @@ module rcal_tb;
           ring_burst(1);
           check_flit(0, passed_flit(b));
         end
+        CMD_ENTRY: begin
+          entry_event = int'(a[1:0]);
+          entry_expected_phase = int'(a[3:2]);
+          entry_which = int'(a[5:4]);
+          entry_offset = int'(b[15:0]);
+          resume_pending = int'(b[31:16]);
+          entry_armed = 1'b1;
+          entry_busy = 1'b1;
+          fork
+            entry_reset();
+          join_none
+        end
+        CMD_ENTRY_END:    wait_entry();
         default: begin
           fail($sformatf("unknown script word %016h", script[pc-1]));
           break;

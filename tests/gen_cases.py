@@ -36,6 +36,8 @@ OP_FIGURES = 0x0B
 OP_MEASURE = 0x0C
 OP_FIRST_CYCLE = 0x0D
 OP_FLIT = 0x0E
+OP_ENTRY = 0x0F
+OP_ENTRY_END = 0x10
 
 FLAG_EXTRA_STROBE = 0x01
 FLAG_BEAT_ERROR = 0x02
@@ -55,6 +57,9 @@ RESET_BOTH = 3
 CLOCK_REF = 0
 CLOCK_QUARTER = 1
 CLOCK_RING = 2
+
+ENTRY_BEAT = 0
+ENTRY_WEIGHT = 1
 
 CORE_RESET_CYCLES = 32
 RING_RESET_CYCLES = 4
@@ -333,6 +338,21 @@ class Run:
             self.core_reset_state()
         self.dirty = True
 
+    def reset_entry(self, index, event, phase, offset, in_flight):
+        """Both resets a fixed number of clk_ref edges after an event of one block."""
+        if self.in_flight:
+            self.wait_weights()
+        start = len(self.words)
+        self.block(index, phase=0, lost=not in_flight)
+
+        # The bench skips what is left of this block after the reset and
+        # resumes at the next block's first write.
+        resume = len(self.writes)
+        a = event | (phase << 2) | (RESET_BOTH << 4)
+        self.words.insert(start, (OP_ENTRY << 56) | (a << 32) | (resume << 16) | offset)
+        self.command(OP_ENTRY_END)
+        self.after_reset(RESET_BOTH)
+
     def schedule(self, which, count, clock):
         self.command(OP_SCHEDULE, which, count | (clock << 8))
 
@@ -588,6 +608,28 @@ def run_spacing(run, powers):
     run.check_counters()
 
 
+# Offsets in clk_ref edges for divider phase 0, from the edge that samples the
+# last tap beat of block 0 or from the edge that takes its chain-0 weight.
+# Each phase after it is one edge later.
+ENTRY_POINTS = [
+    ("weight burst, chain 7 on the port", ENTRY_WEIGHT, 24, True),
+    ("estimator CORDIC, chain 7", ENTRY_BEAT, 21212, True),
+    ("estimator delay division, chain 7", ENTRY_BEAT, 21532, True),
+    ("estimator idle, engine in iteration 3", ENTRY_BEAT, 16228, False),
+    ("engine in iteration 7", ENTRY_BEAT, 18316, False),
+    ("array absorbing", ENTRY_BEAT, 7172, False),
+]
+
+
+def run_reset_entry(run, powers):
+    for _, event, offset, in_flight in ENTRY_POINTS:
+        for phase in range(4):
+            run.reset_entry(0, event, phase, offset + phase, in_flight)
+    run.block(0)
+    run.wait_weights()
+    run.check_counters()
+
+
 RUNS = [
     ("workload", lambda run, powers: run_workload(run)),
     ("strobes", run_strobes),
@@ -598,6 +640,7 @@ RUNS = [
     ("reset_phases", run_reset_phases),
     ("reset_traffic", run_reset_traffic),
     ("spacing", run_spacing),
+    ("reset_entry", run_reset_entry),
 ]
 
 
