@@ -49,7 +49,8 @@ route-7 (global)     5db5ba9     3      global route     -3.34 ps       -5.1    
 route-7 (detailed)   5db5ba9     3      detailed route   --             --        --          0      0                 15,891
 eco-5                528faca     3      GDS              +23.19 ps      0         +8.09 ps    0      --                15,915
 signoff-4            4f377da     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
-release run          e0b648b     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
+release run (rc1)    e0b648b     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
+route-8 (detailed)   5bb15d4     3      detailed route   --             --        --          0      0                 15,891
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -61,12 +62,15 @@ routed database before the ECO. signoff-2 failed only electrical (six loads
 over the slew limit at FF). signoff-3 ended in SIGNOFF PASS. route-7 is
 the flow again from an empty build folder, and its routed database is
 identical to route-6's. signoff-4 failed only gatesim (one seed of the
-gate-level bench, see ``signoff.rst``), and so did the release run on the
-same build.
+gate-level bench, see ``signoff.rst``), and so did the release run of
+release candidate 1.0-rc1 on the same build. route-8 ran the stages again
+after a stopped run (``reset-entry.rst``); its routed database is identical
+to route-7's, so eco-5's final database stands.
 
 2 Records
 =========
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
 ``mutants.rst``, ``scan-shift.rst``, ``cts.rst``, ``route.rst``,
-``crossings.rst``, ``eco.rst``, ``signoff.rst`` and ``own-checks-bad-inputs.rst`` in this folder.
+``crossings.rst``, ``eco.rst``, ``signoff.rst``, ``reset-entry.rst`` and
+``own-checks-bad-inputs.rst`` in this folder.

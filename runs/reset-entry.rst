@@ -117,5 +117,7 @@ form and rebuilt scan to the clock tree with that netlist; it was stopped
 in global routing, before ``groute.odb`` was written. The stages were then
 rebuilt from the final RTL: the netlist, ``place.odb`` and ``cts.odb`` came
 out byte-identical to route-6's, but ``groute.odb`` differed in its bytes
-from the one it replaced, so detailed routing, the ECO and the finishing
-stage ran again (route-8, ``runs/route.rst``).
+from the one it replaced, so detailed routing ran again (route-8,
+``runs/route.rst``). Its ``route.odb`` is byte-identical to route-7's, so
+the ECO and the finishing stage did not run again, and the final database
+of eco-5 stands.

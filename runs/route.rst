@@ -364,3 +364,32 @@ detailed route         55:39
 
 Detailed routing took 50 min 05 s of wall time inside the router, against
 39 min 28 s in route-6, with the other sessions running beside it.
+
+route-8: the stages again after a stopped run
+==============================================
+
+A make run with an intermediate form of the RTL's checks (two procedural
+blocks, which give a netlist of equal function with other internal names)
+rebuilt synthesis, scan, floorplan, grid, placement and the clock tree in
+the build folder and was stopped in global routing, before it wrote
+``groute.odb`` (``runs/reset-entry.rst``). route-8 is the same stages run
+again from the RTL of commit 5bb15d4, with
+four threads to placement and eight after. The netlist is byte-identical
+to route-7's, and ``place.odb`` and ``cts.odb`` are byte-identical to
+route-6's (SHA-256). ``groute.odb`` came out with other bytes than the one
+it replaced, although route-6's and route-7's had differed as well, so
+detailed routing ran again. It converged to 0 violations in 36 min 39 s
+inside the router, and ``route.odb`` is byte-identical to route-7's, so the
+ECO and the finishing stage kept eco-5's databases. The stage times are
+given in the following table, from the file times of each stage's database
+(detailed routing from the start of its make run).
+
+=====================  =========
+Stage                  Time
+=====================  =========
+synthesis              1:56
+scan to placement      4:03
+clock tree             13:35
+global route           6:10
+detailed route         49:30
+=====================  =========
