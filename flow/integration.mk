@@ -5,8 +5,10 @@
 .PHONY: handoff_check integration_figures integration_tables
 
 INTEGRATION_DIR  ?= $(FLOW_DIR)/integration
-HANDOFF_SLOW_LIB ?= $(FLOW_DIR)/views/rcal_slow.lib
-HANDOFF_FAST_LIB ?= $(FLOW_DIR)/views/rcal_fast.lib
+HANDOFF_SLOW_LIB      ?= $(HANDOFF_DIR)/rcal_slow.lib
+HANDOFF_FAST_LIB      ?= $(HANDOFF_DIR)/rcal_fast.lib
+HANDOFF_SLOW_HOLD_LIB ?= $(HANDOFF_DIR)/rcal_slow_hold.lib
+HANDOFF_FAST_HOLD_LIB ?= $(HANDOFF_DIR)/rcal_fast_hold.lib
 SIGNOFF_REPORT   ?= build/signoff/rcal/report.json
 RUN              ?=
 
@@ -27,12 +29,13 @@ integration_figures:
 # ----------------------------------------------------------------------------
 # Hand-off check
 # ----------------------------------------------------------------------------
-# The Liberty views in a one-instance wrapper against the flat port timing
+# The Liberty views in a one-instance wrapper against the flat port timing,
+# setup on the setup views and hold on the hold views
 handoff_check:
 	@mkdir -p $(INTEGRATION_DIR)
 	tclsh scripts/port_timing.tcl -sdc $(FLOW_SDC) -mode func -threads $(THREADS) -csv $(PORT_FIGURES) $(CHECK_ODB)
 	tclsh scripts/handoff_check.tcl -flat $(PORT_FIGURES) -slow $(HANDOFF_SLOW_LIB) -fast $(HANDOFF_FAST_LIB) \
-	  -report $(INTEGRATION_DIR)/handoff_paths.rpt
+	  -slow_hold $(HANDOFF_SLOW_HOLD_LIB) -fast_hold $(HANDOFF_FAST_HOLD_LIB) -report $(INTEGRATION_DIR)/handoff_paths.rpt
 
 # ----------------------------------------------------------------------------
 # Integration notes

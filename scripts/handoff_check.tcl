@@ -3,6 +3,8 @@
 # ============================================================================
 
 set corners {slow fast}
+# View of each check
+set kinds {setup setup hold hold}
 
 # Port groups that the top times on the views: wrapper clock, multicycle
 # factor of the integration notes, ports
@@ -17,13 +19,12 @@ set checked [dict create \
   ring_in     {clk_ring 1 {ring_in_valid ring_in_data[*]}} \
   ring_out    {clk_ring 1 {ring_out_valid ring_out_data[*]}}]
 
-# Tolerance on each slack. The timing-model writer sets the derates aside,
-# so every arc of a view is nominal and the wrapper can derate it only as a
-# whole. An output carries only its late clock-to-output delay, which the
-# wrapper takes at 0.95 for hold, and the clock port's net is lumped into
-# its pin capacitance. On arcs of up to 480 ps at SS this moves a slack by
-# up to 6%, about 30 ps, in either direction.
-set tolerance 35.0
+# A view may give less slack than the flat block, never more. The views are
+# characterised behind the same driver and under the same load as the check
+# uses, so what remains is arithmetic: values printed to 0.00001 ps, the
+# figures rounded to 0.01 ps and the table interpolation. 1 ps is an eighth
+# of the 8 ps hold uncertainty, and any larger gain comes from the view.
+set tolerance 1.0
 
 # ----------------------------------------------------------------------------
 # Wrapper session, run by sta
@@ -123,22 +124,30 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
   set argument [lindex $argv $index]
   switch -- $argument {
     -flat      { set flat [lindex $argv [incr index]] }
-    -slow      { dict set views slow [lindex $argv [incr index]] }
-    -fast      { dict set views fast [lindex $argv [incr index]] }
+    -slow      { dict set views slow setup [lindex $argv [incr index]] }
+    -fast      { dict set views fast setup [lindex $argv [incr index]] }
+    -slow_hold { dict set views slow hold [lindex $argv [incr index]] }
+    -fast_hold { dict set views fast hold [lindex $argv [incr index]] }
     -tolerance { set tolerance [lindex $argv [incr index]] }
     -report    { set report [lindex $argv [incr index]] }
     default    { puts "handoff_check: unknown argument $argument"; exit 1 }
   }
 }
-foreach file [list $flat {*}[dict values $views]] {
-  if {$file eq "" || ![file exists $file]} {
-    puts "handoff_check: input file '$file' does not exist (give -flat, -slow and -fast)"
-    exit 1
+set files [list $flat]
+foreach corner $corners {
+  foreach {kind check} $kinds {
+    if {![dict exists $views $corner $kind]} {
+      puts "handoff_check: give the $kind view of the $corner corner (-slow, -fast, -slow_hold, -fast_hold)"
+      exit 1
+    }
+    lappend files [dict get $views $corner $kind]
   }
 }
-if {[dict size $views] != [llength $corners]} {
-  puts "handoff_check: give a view for each of the corners $corners"
-  exit 1
+foreach file $files {
+  if {$file eq "" || ![file exists $file]} {
+    puts "handoff_check: input file '$file' does not exist (give -flat, -slow, -fast, -slow_hold and -fast_hold)"
+    exit 1
+  }
 }
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
@@ -206,15 +215,11 @@ proc write_wrapper {ports file} {
 }
 
 # ----------------------------------------------------------------------------
-# One session a corner
+# One session a corner and view
 # ----------------------------------------------------------------------------
 set measured [dict create]
 set problems [dict create]
 foreach corner $corners {
-  set view [dict get $views $corner]
-  set wrapper [file join $temporary handoff_[pid]_$corner.v]
-  write_wrapper [view_ports $view] $wrapper
-
   set budgets [dict create]
   set clocks [dict create]
   dict for {group setting} $checked {
@@ -237,24 +242,30 @@ foreach corner $corners {
     dict set budgets $group $budget
   }
 
-  set out [file join $temporary handoff_[pid]_$corner.tcl]
-  set ::env(HANDOFF_LIBS)    [lsearch -all -inline -not [dict get $corner_libraries $corner] *fake*]
-  set ::env(HANDOFF_VIEW)    $view
-  set ::env(HANDOFF_WRAPPER) $wrapper
-  set ::env(HANDOFF_CLOCKS)  $clocks
-  set ::env(HANDOFF_BUDGETS) $budgets
-  set ::env(HANDOFF_OUT)     $out
-  set ::env(HANDOFF_REPORT)  [expr {$report eq "" ? "" : "[file rootname $report]_$corner[file extension $report]"}]
-  if {$report ne ""} { file delete $::env(HANDOFF_REPORT) }
-  if {[catch {exec sta -no_init -no_splash -exit [info script] 2>@1} log] || ![file exists $out]} {
-    puts [join [lrange [split $log \n] end-20 end] \n]
-    puts "handoff_check: the $corner session failed"
-    exit 1
+  foreach {kind check} $kinds {
+    set view [dict get $views $corner $kind]
+    set name [expr {$kind eq "setup" ? $corner : "${corner}_$kind"}]
+    set wrapper [file join $temporary handoff_[pid]_$name.v]
+    write_wrapper [view_ports $view] $wrapper
+    set out [file join $temporary handoff_[pid]_$name.tcl]
+    set ::env(HANDOFF_LIBS)    [lsearch -all -inline -not [dict get $corner_libraries $corner] *fake*]
+    set ::env(HANDOFF_VIEW)    $view
+    set ::env(HANDOFF_WRAPPER) $wrapper
+    set ::env(HANDOFF_CLOCKS)  $clocks
+    set ::env(HANDOFF_BUDGETS) $budgets
+    set ::env(HANDOFF_OUT)     $out
+    set ::env(HANDOFF_REPORT)  [expr {$report eq "" ? "" : "[file rootname $report]_$name[file extension $report]"}]
+    if {$report ne ""} { file delete $::env(HANDOFF_REPORT) }
+    if {[catch {exec sta -no_init -no_splash -exit [info script] 2>@1} log] || ![file exists $out]} {
+      puts [join [lrange [split $log \n] end-20 end] \n]
+      puts "handoff_check: the $name session failed"
+      exit 1
+    }
+    set stream [open $out]
+    dict set measured $corner $kind [read $stream]
+    close $stream
+    file delete $out $wrapper
   }
-  set stream [open $out]
-  dict set measured $corner [read $stream]
-  close $stream
-  file delete $out $wrapper
 }
 
 # ----------------------------------------------------------------------------
@@ -263,9 +274,14 @@ foreach corner $corners {
 proc number {value} { return [expr {$value eq "" ? "-" : [format %.1f $value]}] }
 
 set failures 0
-puts "handoff_check: slack on the views ([dict get $views slow], [dict get $views fast])"
+set pessimism [dict create]
+foreach corner $corners {
+  foreach {kind check} $kinds {
+    puts "handoff_check: $check at $corner on [dict get $views $corner $kind]"
+  }
+}
 puts "handoff_check: against the flat figures of $flat"
-puts "handoff_check: tolerance $tolerance ps, for the views' nominal arcs and late-only clock-to-output delays"
+puts "handoff_check: a view may give at most $tolerance ps more slack than the flat block"
 puts [format "%-6s %-12s %-6s %9s %9s %8s  %s" corner group check flat_ps view_ps diff_ps result]
 foreach corner $corners {
   dict for {group setting} $checked {
@@ -275,8 +291,8 @@ foreach corner $corners {
       continue
     }
     set row [dict get $figures $corner $group]
-    set entry [dict get $measured $corner $group]
-    foreach check {setup hold} {
+    foreach {kind check} $kinds {
+      set entry [dict get $measured $corner $kind $group]
       set flat_slack [dict get $row ${check}_slack_ps]
       set view_slack [dict get $entry $check]
       set difference ""
@@ -290,7 +306,10 @@ foreach corner $corners {
         set verdict "FAIL (no flat figure)"
       } else {
         set difference [expr {$view_slack - $flat_slack}]
-        set verdict [expr {abs($difference) <= $tolerance ? "pass" : "FAIL (beyond $tolerance ps)"}]
+        set verdict [expr {$difference <= $tolerance ? "pass" : "FAIL (optimistic by more than $tolerance ps)"}]
+        if {![dict exists $pessimism $group] || -$difference > [lindex [dict get $pessimism $group] 0]} {
+          dict set pessimism $group [list [expr {-$difference}] $corner $check]
+        }
       }
       if {$verdict ne "pass"} { incr failures }
       puts [format "%-6s %-12s %-6s %9s %9s %8s  %s" $corner $group $check \
@@ -299,8 +318,14 @@ foreach corner $corners {
   }
 }
 
+puts "handoff_check: largest pessimism of each group, flat slack less view slack"
+dict for {group worst} $pessimism {
+  lassign $worst value corner check
+  puts [format "handoff_check:   %-12s %7.1f ps (%s, %s)" $group $value $check $corner]
+}
+
 if {$failures} {
   puts "handoff_check: $failures misses"
   exit 1
 }
-puts "handoff_check: the views reproduce the flat port timing at both corners"
+puts "handoff_check: no view gives more slack than the flat block at either corner"

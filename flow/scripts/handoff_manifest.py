@@ -10,14 +10,16 @@ import sys
 GENERATORS = {
     "rcal.gds":               "flow/scripts/finish.tcl (step layout, stream.tcl), copied from final.gds",
     "rcal.lef":               "flow/scripts/finish.tcl (step layout, write_abstract_lef), checked by flow/scripts/handoff_lef.tcl",
-    "rcal_slow.lib":          "flow/scripts/finish.tcl (step view, SS)",
-    "rcal_fast.lib":          "flow/scripts/finish.tcl (step view, FF)",
+    "rcal_slow.lib":          "flow/scripts/handoff_view.tcl (setup, SS), for setup at the top",
+    "rcal_fast.lib":          "flow/scripts/handoff_view.tcl (setup, FF), for setup at the top",
+    "rcal_slow_hold.lib":     "flow/scripts/handoff_view.tcl (hold, SS), for hold at the top",
+    "rcal_fast_hold.lib":     "flow/scripts/handoff_view.tcl (hold, FF), for hold at the top",
     "rcal.v":                 "flow/scripts/finish.tcl (step layout, write_verilog -remove_cells), copied from final.v",
     "rcal_physical.v":        "flow/scripts/handoff_netlist.tcl (write_verilog -include_pwr_gnd)",
     "rcal_physical_only.txt": "flow/scripts/handoff_netlist.tcl",
     "rcal.spef":              "flow/scripts/finish.tcl (step layout, extract_parasitics), copied from final.spef",
     "rcal_func.sdc":          "flow/scripts/handoff_sdc.tcl from final_func.sdc, checked by flow/scripts/handoff_sdc_check.tcl",
-    "rcal_shift.sdc":         "flow/scripts/handoff_sdc.tcl from final_shift.sdc, checked by flow/scripts/handoff_sdc_check.tcl",
+    "rcal_shift.sdc":         "flow/scripts/handoff_sdc.tcl from flow/scripts/handoff_sdc_write.tcl (SE held at 0), checked by flow/scripts/handoff_sdc_check.tcl",
 }
 MANIFEST = "MANIFEST"
 

@@ -2,20 +2,11 @@
 # handoff_sdc_check.tcl : hand-off constraints in a bare timer session
 # ============================================================================
 
-# Run by sta, not openroad, with the kit's Liberty, the final netlist and one
-# hand-off SDC alone, as the top will read them.
+# Run by sta, not openroad, with the kit's Liberty as installed, the final
+# netlist and one hand-off SDC alone, as the top will read them.
 set sdc $::env(HANDOFF_SDC)
-set libs $::env(HANDOFF_LIBS)
-
-# In mode shift the kit's clock gates pass no rising clock edge with
-# scan_en held at 1, so that mode reads the clock gate copies of the flow.
-if {[info exists ::env(HANDOFF_ICG_DIR)] && $::env(HANDOFF_ICG_DIR) ne ""} {
-  source flow/scripts/icg_libs.tcl
-  set libs [icg_open_libs $libs $::env(HANDOFF_ICG_DIR)]
-  puts "handoff_sdc_check: clock gate arcs without condition, from $::env(HANDOFF_ICG_DIR)"
-}
 suppress_msg 1212
-foreach lib $libs { read_liberty $lib }
+foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_DESIGN)
 
@@ -41,6 +32,8 @@ if {[llength $warnings]} {
 # ----------------------------------------------------------------------------
 # Setup checks
 # ----------------------------------------------------------------------------
+# check_setup counts an endpoint that no clock edge reaches as unconstrained
+# and fails on it.
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 puts "handoff_sdc_check: clocks $clocks"
 if {![check_setup -verbose]} {
