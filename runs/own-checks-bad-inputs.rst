@@ -335,6 +335,17 @@ manifest                a stray notes.txt               has no known generator
 sign-off rebuilt        1320 changed to 1330            fail handoff/rcal_func.sdc: differs (SIGNOFF FAIL)
 ======================  ==============================  =========================================================
 
+The one-sided hand-off check, which fails where a view gives more than 1 ps
+more slack than the flat block, was run on route-7's earlier views. On the
+finish stage's views for both setup and hold it stopped with exit code 1
+and ``22 misses`` (every output group's hold, up to +30.0 ps); with the
+first hold views and the finish stage's views for setup it stopped with
+``14 misses``. ``flow/scripts/handoff_view.tcl`` stops on an unknown kind
+(``view: VIEW_KIND is 'early', not setup or hold``) and on constraints
+without both divided clocks (``clk_half and clk_quarter not both defined
+by constraints/rcal_shift.sdc``). Its table and check mismatch stops were
+not run on faulty data.
+
 ECO list of wires on a pin at a gcell line
 ==========================================
 

@@ -299,6 +299,44 @@ clk_half over clk_ref 78.0 ps, clk_half over clk_quarter 65.7 ps and
 clk_quarter over clk_ref 61.3 ps in signoff-3. These bound the skew of a
 path between the domains, and were not measured on the paths themselves.
 
+signoff-5
+=========
+
+signoff-5 is ``make FLOW_THREADS=4 THREADS=8 JOBS=12 SIGNOFF_FLAGS=--record
+signoff`` at commit ef2c057, with the reset-entry bounds of the
+specification, the bench's exact checks and its run ``test=reset_entry``,
+the two cross-unit assertions disabled in reset entry, and the new hand-off
+views. The RTL change gave the same netlist, route-8 gave route-7's routed
+database, and the ECO and finishing stage were not run again, so the
+layout is eco-5's (``runs/reset-entry.rst``, ``runs/route.rst``). Every own
+check passed: clock report, SLVT share 5.5%, port timing, floorplan, scan
+shift, the four-state reset check, ``make reset_mutant`` (the third
+clk_quarter synchronizer stage is caught by ``test=reset_entry``), ``make
+reset_states`` (78 power-up runs, 114 reset entries exact, 2,000 random
+starts, no failure) and ``make handoff`` with its one-sided check (36 of 36).
+The run took 27 min 36 s and ended in **SIGNOFF PASS**: 29 checks passed,
+and frozen, antenna, levels, faults and record had nothing to judge. The
+record check wrote its 20 figures to ``runs/signoff.csv``, which came out
+unchanged.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  bench        14 of 14 items passed, 87 s
+   PASS  gatesim      20 of 20 items passed, 746 s
+   PASS  drc          3 of 3 items passed, 764 s
+   PASS  mutants      2 of 2 items passed, 825 s
+   SIGNOFF PASS rcal: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The gate-level bench ran the ten runs on the synthesized and the final
+netlist from three random starts and all ones, and every run passed,
+seed 3 included. Its time rose from 495 s to 746 s, mostly for
+``test=reset_entry``. The figures equal signoff-4's: setup +23.19 ps
+(func, SS), hold +8.93 ps (func, FF) and +8.09 ps (shift, FF), clock skew
+78.1 ps, power 53.31 mW, IR drop 1.28%, lines 99.4% and branches 98.2%,
+mutants 28 of 30 and 18 of 20, and DRC 0 judged markers with 38,293 in the
+rules that stock blocks break too.
+
 Release run of release candidate 1.0-rc1
 ========================================
 

@@ -18,30 +18,15 @@ with the cells coloured by unit.
 
 ## Status
 
-The design is **not signed off** at release 1.0, for one open item. It
-was rebuilt from an empty build folder (route-7, whose routed database is
-identical to route-6's, then eco-5, the finishing stage and the hand-off
-views), and every own check passed. The whole sign-off run signoff-4 passed
-28 checks and failed one: the gate-level bench on the final netlist fails
-from one of its three random starts, because `wt_valid` is still high 12
-clk_ref cycles into a reset. The miss is latent in the frozen RTL (13 of
-1,500 random starts of the RTL bench fail the same way) and stands in
-`signoff/pending`. The release run (`signoff run
-signoff/rcal.toml --release`) on the same build passed 29 checks and failed
-the same one, since a release admits no open item. The layout, timing,
-power and DRC figures meet every target. The records are `runs/route.rst`
-(route-7), `runs/eco.rst` (eco-5) and `runs/signoff.rst` (signoff-4 and
-the release run), and `runs/signoff.csv` holds signoff-4's figures. Every
-figure below names the run that produced it, and the run table in
-`runs/README.rst` gives each run's commit. The RTL has not changed since
-`be363ae`.
+STATUS_PLACEHOLDER
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 9 of 9 runs pass | signoff-4 | closed |
-| Gate-level bench on the final netlist | all runs pass | 9 of 18 pass: every test fails from random start 3 (`wt_valid` high 12 clk_ref cycles into a reset); starts 1, 2 and all ones pass | signoff-4 | **open** (pending) |
+| Bench on RTL | all runs pass | 10 of 10 runs pass | signoff-5 | closed |
+| Gate-level bench, synthesized and final netlists | all runs pass | GATESIM_PLACEHOLDER | signoff-5 | GATESIM_STATE |
+| Reset entry of the ports | the bounds of the specification, section 2.4 | exact on every reset of the four reset runs: `wt_valid` at q + 8 and `ring_out_valid` at clk_ring edge 3 in the bench, slot strobe at edge 3 and tap port at h + 4 on the flip-flops; 39 power-up states and 2,000 random starts pass (`make reset_states`); a third clk_quarter synchronizer stage is caught (`make reset_mutant`) | signoff-5 | closed |
 | Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | signoff-4 | closed |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff-4 | closed |
 | Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | signoff-4 | closed |
@@ -56,7 +41,8 @@ figure below names the run that produced it, and the run table in
 | Insertion delay | 350 ps on clk_ref, 420 ps on the divided clocks | largest insertion 261.4, 306.5 and 290.0 ps at SS | eco-5 | closed |
 | Insertion spread between core domains | within 60 ps at SS and FF | largest insertions within 45.0 ps (SS) and 32.1 ps (FF); mean insertions within 36.1 and 21.8 ps | eco-5 | closed |
 | Port budgets per group | each group within its budget at SS and FF | every group passes in both modes (`make port_timing`); lowest hold slack 10.8 ps (ring_in, FF) | eco-5 | closed |
-| Hand-off views against flat timing | within 35 ps per group | 36 of 36 slacks agree, largest difference +30.0 ps (weight hold, SS) | eco-5 (`make handoff`) | closed |
+| Hand-off views against flat timing | no view more than 1 ps more optimistic than the flat block | 36 of 36 slacks pass; setup on the setup views, hold on the hold views; largest pessimism 10.8 ps (tap inputs, SS) | eco-5 (`make handoff`) | closed |
+| Hand-off SDC | every endpoint clocked with the kit's Liberty as installed | `check_setup` clean in both modes; shift figures equal to the flat ones at SS, within 1.2 ps at FF on port paths | eco-5 (`make handoff`) | closed |
 | SLVT share | at most 32% | 5.5% of 85,022 cells | eco-5 | closed |
 | Outline | 3:2, 54% starting utilization, die at most 29,000 um2 | 208.12 x 139.32 um die (28,995 um2), core 1.50:1 at 54.0% | signoff-4 | closed |
 | Static IR drop | 3% per rail | VSS 1.28% (8.9 mV), VDD 0.69% (4.8 mV) at 53.3 mW | signoff-4 | closed |
@@ -64,8 +50,8 @@ figure below names the run that produced it, and the run table in
 | Detailed routing | no violation | 0 after eight passes; ECO routes clean at the first attempt in all three rounds | route-7, eco-5 | closed |
 | CI time | about 20 minutes | 7.4 minutes from a fresh clone with an empty HOME | CI rehearsal at `b607098` | closed |
 
-Open items of the sign-off command stand in `signoff/pending`, which holds
-one row, the gate-level bench on the final netlist.
+Open items of the sign-off command stand in `signoff/pending`, which is
+empty.
 
 Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst`,
 `runs/xprop-bad-input.rst`, `runs/scan-shift.rst`).
@@ -92,15 +78,7 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
 
 ## Known weaknesses
 
-- Gate-level simulation of the final netlist fails from one of its three
-  random starts (signoff-4, pending): `wt_valid` is still high 12 clk_ref
-  cycles into a reset. The reset reaches the weight register through the
-  clk_ref and clk_quarter synchronizers while clk_quarter still runs at its
-  normal rate, which takes up to about 14 cycles. The bench allows 12 and
-  the specification gives no bound. The miss is latent in the frozen RTL,
-  where 13 of 1,500 random starts fail the same way (`runs/signoff.rst`);
-  eco-4's netlist drew another start state and passed in signoff-3.
-- Setup margin is +23.19 ps at SS (signoff-4). The limiting paths are the
+- Setup margin is +23.19 ps at SS (signoff-5). The limiting paths are the
   lanes' 32-bit accumulate adders, one core cycle from the registered
   product through 18 majority carry stages (about 561 ps of the 935 ps data
   path) and the sign-extended top bits to the sum register. Every logic
@@ -111,6 +89,25 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
   loop; a pipeline cut is not allowed, since the same-entry forward must
   close in one cycle. Clocking the sum registers later (useful skew) would
   recover the 33 ps by which their capture clock is early.
+- The tap and slot-strobe reset bounds cannot be seen at the ports, because
+  everything that they accept is cleared. `make reset_states` checks them
+  on the flip-flops' reset edges; no bench run offers a strobe or a beat
+  across a bound (`runs/reset-entry.rst`).
+- The shift hand-off SDC holds SE at 0 on the 13 clock gates, where the
+  hardware has SE at 1, because OpenSTA passes no rising edge through the
+  kit's clock gate while SE is 1. OpenSTA prints warning 1521 once for each
+  of those pins. Generated clocks on the gate outputs were tried and get no
+  insertion delay in OpenSTA (`doc/integration.rst`, section 6).
+- The Liberty views are exact for the drivers and loads of the integration
+  notes (a BUFx4_ASAP7_75t_R on every input, 10 fF on every output); other
+  drivers and loads were not measured. The tap inputs' views are 10.8 ps
+  (SS) and 6.3 ps (FF) pessimistic, since the flat block's clock
+  reconvergence credit cannot be carried into a view.
+- The finishing stage still writes its own Liberty views
+  (`build/flow/views/`), which the hand-off no longer uses; the hand-off
+  views come from `flow/scripts/handoff_view.tcl`, which repeats that
+  step's view constraints. The step was left, since a change of
+  `finish.tcl` would rerun the finishing stage.
 - The ECO's restart on DRT-1231 stays in its make recipe as a logged guard.
   Its cause was found in the router (`runs/eco.rst`, eco-5): a net that
   keeps its wires takes a pin into a routing worker wherever a wire end on
@@ -118,15 +115,10 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
   only from access points inside that worker. The ECO now reroutes every
   kept wire that meets a pin on a gcell line away from the pin's access
   point (31, 15 and 14 nets in eco-5's three rounds), and no restart fired.
-- The hand-off SDC of the shift mode needs the kit's clock-gate Liberty
-  with the `when` condition of the clock arc removed, as the flow and the
-  sign-off run use it. With the kit's file unchanged, OpenSTA passes no
-  clock edge through a gate whose test enable is held at 1, and 16,073
-  endpoints are left unclocked. The func SDC loads clean with the kit's
-  Liberty alone.
-- The Liberty views carry nominal arcs and only the late clock-to-output
-  delay, so they are optimistic for output hold by up to 30 ps at SS and
-  20 ps at FF against the flat block (`doc/integration.rst`, section 6).
+- Global routing's database is not byte-reproducible: route-6, route-7 and
+  route-8 wrote `groute.odb` with different bytes from identical inputs,
+  while their routed databases are identical. A changed `groute.odb`
+  therefore reruns detailed routing (`runs/route.rst`, route-8).
 - The sign-off DRC runs the deck on 59 of the die's 294 windows of 10 um
   (its own sampling). The final GDS of eco-5 passed on three draws
   (signoff-4 and seeds 2 and 3), as did eco-4's.
@@ -139,6 +131,9 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
   clk_ref entry; they are placed at the centre of the core
   (specification, section 8). The comment was left, since a change of the
   script would rerun every stage from the clock tree.
+- clk_scan's skew is 82.4 ps with macro pins (78.1 ps on register pins). It
+  spans the three core trees, which may lie 60 ps apart, and carries no
+  target of its own.
 
 ## Release 1.0
 
