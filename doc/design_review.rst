@@ -161,21 +161,18 @@ S5    The smoothing had no start rule. From a   serious   Reset sets the states 
 =============================
 
 Every bench run named in the tables passes on the RTL of the commit that the
-README names, through the sign-off command (``--only design,bench``, nine
+README names, through the sign-off command (``--only design,bench``, ten
 runs). The floorplan check for R12 passed on the placed databases of runs
-place-3, place-4, route-6 and route-7. The whole sign-off run signoff-4 on
-the database of route-7 and eco-5, rebuilt from an empty build folder,
-covered the rest. For R7, power was 53.31 mW and the static IR drop 1.28%
-on VSS and 0.69% on VDD (limit 3%). For R11, the clocks check passed, with
-a clock-pin slew of 22.6 ps. For R13, mode shift meets setup and hold at
-SS, TT and FF (hold +8.09 ps at FF); signoff-1 had missed shift hold by
-57.5 ps, which the clock-tree stage and the ECO now repair. Gate
-simulation from random starts and all ones (R8) passed on the synthesised
-netlist. On the final netlist of eco-5 it failed with one of its three
-random starts: ``wt_valid`` was still high 12 clk_ref cycles into a reset,
-which the bench does not allow and the specification does not bound. That
-miss stands open in ``signoff/pending``; signoff-3 had passed R8 on eco-4's
-final netlist, whose random start did not reach that state.
+place-3, place-4, route-6, route-7 and route-8. The whole sign-off run
+signoff-5 on the database of route-7 and eco-5 covered the rest and ended in
+SIGNOFF PASS. For R7, power was 53.31 mW and the static IR drop 1.28% on VSS
+and 0.69% on VDD (limit 3%). For R11, the clocks check passed, with a
+clock-pin slew of 22.6 ps. For R13, mode shift meets setup and hold at SS,
+TT and FF (hold +8.09 ps at FF); signoff-1 had missed shift hold by 57.5 ps,
+which the clock-tree stage and the ECO now repair. Gate simulation from
+random starts and all ones (R8) passed on the synthesized and the final
+netlist in signoff-5. In signoff-4 it had failed on the final netlist from
+one random start, which section 5 lists as F1.
 
 5 Findings of the sign-off runs
 ===============================

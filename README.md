@@ -18,35 +18,54 @@ with the cells coloured by unit.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The design is **signed off**: the whole sign-off run signoff-5 (`make
+signoff` at commit `ef2c057`) ended in SIGNOFF PASS, with 29 checks
+passed, and every own check passed. `signoff/pending` is empty. The
+gate-level miss of signoff-4 (`wt_valid` high 12 clk_ref edges into a
+reset from one random start) was an error of the bench: the specification
+now bounds each port's reset entry (section 2.4), the bench checks the
+bounds exactly, and a directed run resets the block at 24 points of its
+sequence (`runs/reset-entry.rst`). That work changed two assertions of the
+RTL, and synthesis gave the same netlist, so the layout is still that of
+route-7 and eco-5 (route-8 reran detailed routing after a stopped run and
+gave the same routed database). The hand-off now has setup and hold
+Liberty views that are never more optimistic than the flat block, and a
+shift SDC that loads with the kit's Liberty as installed. Release
+candidate 1.0-rc1 (`e0b648b`) keeps its failing release run. The records
+are `runs/route.rst` (route-7, route-8), `runs/eco.rst` (eco-5),
+`runs/reset-entry.rst` and `runs/signoff.rst` (signoff-4, the release run
+of 1.0-rc1, signoff-5), and `runs/signoff.csv` holds signoff-5's figures.
+Every figure below names the run that produced it, and the run table in
+`runs/README.rst` gives each run's commit. The RTL's logic has not changed
+since `be363ae`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Bench on RTL | all runs pass | 10 of 10 runs pass | signoff-5 | closed |
-| Gate-level bench, synthesized and final netlists | all runs pass | GATESIM_PLACEHOLDER | signoff-5 | GATESIM_STATE |
+| Gate-level bench, synthesized and final netlists | all runs pass | 20 of 20 (ten runs, three random starts and all ones each); signoff-4 had failed random start 3 on the bench's wrong bound | signoff-5 | closed |
 | Reset entry of the ports | the bounds of the specification, section 2.4 | exact on every reset of the four reset runs: `wt_valid` at q + 8 and `ring_out_valid` at clk_ring edge 3 in the bench, slot strobe at edge 3 and tap port at h + 4 on the flip-flops; 39 power-up states and 2,000 random starts pass (`make reset_states`); a third clk_quarter synchronizer stage is caught (`make reset_mutant`) | signoff-5 | closed |
-| Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | signoff-4 | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff-4 | closed |
-| Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | signoff-4 | closed |
+| Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | signoff-5 | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff-5 | closed |
+| Throughput | absorb_lane_cycles at most 44,000 | 43,032 (14,344 cycles x 3 lanes) | signoff-5 | closed |
 | Four-state reset check | no unknown control output | passes | eco-5 (`make xprop`) | closed |
 | Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops pass on the final database | eco-5 (`make final_scan_check`) | closed |
-| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-4 | closed |
-| Cells | about 50,000 (limit 100,000) | 82,401 after synthesis, 85,022 placed | signoff-4 | open: above the estimate |
-| Setup, both modes, SS, TT and FF, extracted | slack at least 0 | +23.19 ps (func, SS) | signoff-4 | closed |
-| Hold, both modes, SS, TT and FF, extracted | slack at least 0 | +8.93 ps (func, FF), +8.09 ps (shift, FF) | signoff-4 | closed |
-| Max slew, capacitance | 320 ps, 23.04 fF | 272.7 ps at FF, 16.3 fF | signoff-4 | closed |
-| Skew per domain | 80 ps | clk_ref 37.4, clk_half 44.5, clk_quarter 49.0, clk_ring 6.6 ps at SS (own clock report, macro pins included); clk_scan, which spans the three core trees, 82.4 ps with macro pins and 78.1 ps on register pins (the command's clock skew) | eco-5, signoff-4 | closed |
+| Crossings | every crossing listed with its scheme | all items pass on the final netlist | signoff-5 | closed |
+| Cells | about 50,000 (limit 100,000) | 82,401 after synthesis, 85,022 placed | signoff-5 | open: above the estimate |
+| Setup, both modes, SS, TT and FF, extracted | slack at least 0 | +23.19 ps (func, SS) | signoff-5 | closed |
+| Hold, both modes, SS, TT and FF, extracted | slack at least 0 | +8.93 ps (func, FF), +8.09 ps (shift, FF) | signoff-5 | closed |
+| Max slew, capacitance | 320 ps, 23.04 fF | 272.7 ps at FF, 16.3 fF | signoff-5 | closed |
+| Skew per domain | 80 ps | clk_ref 37.4, clk_half 44.5, clk_quarter 49.0, clk_ring 6.6 ps at SS (own clock report, macro pins included); clk_scan, which spans the three core trees, 82.4 ps with macro pins and 78.1 ps on register pins (the command's clock skew) | eco-5, signoff-5 | closed |
 | Insertion delay | 350 ps on clk_ref, 420 ps on the divided clocks | largest insertion 261.4, 306.5 and 290.0 ps at SS | eco-5 | closed |
 | Insertion spread between core domains | within 60 ps at SS and FF | largest insertions within 45.0 ps (SS) and 32.1 ps (FF); mean insertions within 36.1 and 21.8 ps | eco-5 | closed |
 | Port budgets per group | each group within its budget at SS and FF | every group passes in both modes (`make port_timing`); lowest hold slack 10.8 ps (ring_in, FF) | eco-5 | closed |
 | Hand-off views against flat timing | no view more than 1 ps more optimistic than the flat block | 36 of 36 slacks pass; setup on the setup views, hold on the hold views; largest pessimism 10.8 ps (tap inputs, SS) | eco-5 (`make handoff`) | closed |
 | Hand-off SDC | every endpoint clocked with the kit's Liberty as installed | `check_setup` clean in both modes; shift figures equal to the flat ones at SS, within 1.2 ps at FF on port paths | eco-5 (`make handoff`) | closed |
 | SLVT share | at most 32% | 5.5% of 85,022 cells | eco-5 | closed |
-| Outline | 3:2, 54% starting utilization, die at most 29,000 um2 | 208.12 x 139.32 um die (28,995 um2), core 1.50:1 at 54.0% | signoff-4 | closed |
-| Static IR drop | 3% per rail | VSS 1.28% (8.9 mV), VDD 0.69% (4.8 mV) at 53.3 mW | signoff-4 | closed |
-| DRC, LVS, antennas | no marker | DRC: 0 judged markers on 59 of 294 windows; LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-4 | closed |
+| Outline | 3:2, 54% starting utilization, die at most 29,000 um2 | 208.12 x 139.32 um die (28,995 um2), core 1.50:1 at 54.0% | signoff-5 | closed |
+| Static IR drop | 3% per rail | VSS 1.28% (8.9 mV), VDD 0.69% (4.8 mV) at 53.3 mW | signoff-5 | closed |
+| DRC, LVS, antennas | no marker | DRC: 0 judged markers on 59 of 294 windows; LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-5 | closed |
 | Detailed routing | no violation | 0 after eight passes; ECO routes clean at the first attempt in all three rounds | route-7, eco-5 | closed |
 | CI time | about 20 minutes | 7.4 minutes from a fresh clone with an empty HOME | CI rehearsal at `b607098` | closed |
 
@@ -58,10 +77,10 @@ Every own check was seen to fail on a bad input (`runs/own-checks-bad-inputs.rst
 
 ## Clock skew: what each figure measures
 
-The sign-off command's clock skew (`clock_skew_ns`, 78.1 ps in signoff-4)
+The sign-off command's clock skew (`clock_skew_ns`, 78.1 ps in signoff-5, as in signoff-4)
 is not the skew of one domain. It is the largest, over clocks, modes and
 corners, of the spread of register clock-pin latencies of one clock, with
-macro pins and clock gates left out. In signoff-4 it is clk_scan in the
+macro pins and clock gates left out. In signoff-5 it is clk_scan in the
 shift mode at SS, which reaches the sinks of all three core trees, so it
 measures the spread across the trees. The skew of each domain, against the
 80 ps target, comes from the project's clock report (`make clock_report`,
@@ -137,9 +156,10 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
 
 ## Release 1.0
 
-Release 1.0 is commit `e0b648b`, at which the release run ran. The
-commits after it change only documents, run records and the wording of
-the pending row.
+Release 1.0 is the commit at which the release run (`signoff run
+signoff/rcal.toml --release`) passes on the build of signoff-5. Release
+candidate 1.0-rc1, commit `e0b648b`, failed its release run on the
+gate-level miss of signoff-4 and is kept as it was (`runs/signoff.rst`).
 
 The release contains:
 
@@ -147,20 +167,20 @@ The release contains:
 |---|---|
 | RTL, testbench, reference model, constraints by mode | `rtl/`, `tb/`, `model/`, `constraints/` |
 | Synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts | `flow/` |
-| Hand-off views (LEF, Liberty at SS and FF, SDC for func and shift), each with a header naming its generator | `handoff/`; `make handoff` rebuilds them with the GDS, both netlists, the SPEF and a manifest in `build/flow/handoff/` |
+| Hand-off views (LEF, setup and hold Liberty views at SS and FF, SDC for func and shift), each with a header naming its generator | `handoff/`; `make handoff` rebuilds them with the GDS, both netlists, the SPEF and a manifest in `build/flow/handoff/` |
+| Own checks: reset entry from power-up states and random starts, the slow-synchronizer mutant, scan shift, four-state reset | `tests/` |
 | Specification, interface, integration notes, design review | `doc/` |
-| Run table and records, the layout pictures, signoff-4's figures | `runs/` |
-| Sign-off configuration, locked limits, pending list | `signoff/` |
+| Run table and records, the layout pictures, signoff-5's figures | `runs/` |
+| Sign-off configuration, locked limits, pending list (empty) | `signoff/` |
 
-Closed: every layout, timing, clock, power, IR-drop, DRC, LVS, crossing,
-coverage, mutant and throughput target, the hand-off views and their check,
-and every own check, all on the build of route-7 and eco-5.
+Closed: every target of the table above but the cell count, the hand-off
+views and their check, and every own check, all on the build of route-7
+and eco-5.
 
 Open, with its figure and reason:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Gate-level bench on the final netlist (`signoff/pending`) | 9 of 18 runs pass; random start 3 fails all 9 tests at 12.2 ns | `wt_valid` clears up to about 14 clk_ref cycles into a reset, the bench allows 12, and the specification gives no bound; a fix needs review of the specification, the bench or the RTL |
 | clk_scan skew with macro pins | 82.4 ps at SS (78.1 ps on register pins) | spans the three core trees, which may lie 60 ps apart; no target of its own |
 | SRAM and register-file views | typical only | the kit's fake macros; every figure that depends on them is an estimate |
 | Cell count | 82,401 | above the plan's estimate of about 50,000 (limit 100,000) |
@@ -191,11 +211,11 @@ OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`), Yosys with
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | bit-exact reference model and its tests |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated stimulus and expected results (`tests/cases`, from `tests/gen_cases.py`) and the four-state reset check |
+| `tests/` | generated stimulus and expected results (`tests/cases`, from `tests/gen_cases.py`), the four-state reset check, the scan shift check, the reset-entry checks (`tests/reset_states`) and the reset mutant (`tests/mutants`) |
 | `constraints/` | SDC by mode (`rcal_func.sdc`, `rcal_shift.sdc`) and their shared parts |
 | `flow/` | synthesis settings, the project's OpenROAD stages and the hand-off rules |
 | `scripts/` | the project's own measurements: skew and insertion, SLVT share, port timing, hand-off check, integration tables |
-| `handoff/` | the committed text views for the chip top: LEF, Liberty at SS and FF, SDC per mode |
+| `handoff/` | the committed text views for the chip top: LEF, setup and hold Liberty at SS and FF, SDC per mode |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, layout pictures and the sign-off figures |
@@ -207,7 +227,8 @@ The test command, which CI runs, is
     make test
 
 It runs the model tests, the bench with coverage and mutants through the
-sign-off command, the four-state reset check, and the flow through
+sign-off command, the four-state reset check, the reset-entry checks
+(`make reset_states`, `make reset_mutant`), and the flow through
 placement with the floorplan and scan check, the scan shift simulation and
 `signoff run --early` on the placed database. The function checks and the
 flow run side by side (three make jobs). A run from a fresh clone with an
@@ -216,20 +237,22 @@ cache folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish`, `make views`
-(Liberty per corner), `make handoff` (every hand-off view with its
+(the finishing stage's own Liberty per corner, not handed off), `make handoff` (every hand-off view with its
 manifest, followed by the hand-off check), `make handoff_check`,
 `make integration_figures` and `make integration_tables RUN=NAME` (the
 figure tables of the integration notes), `make unit_picture`,
 `make grid_drc` (the power grid alone through the sign-off DRC, right
 after the grid stage), `make backend_checks`, and `make signoff`, which
 rebuilds everything to GDS, runs every own check (skew and insertion, SLVT
-share, port timing, floorplan, scan shift, four-state reset), builds the
+share, port timing, floorplan, scan shift, four-state reset, reset
+entry), builds the
 hand-off views with their check, and then runs the whole sign-off, and
 fails if any of them failed. Each stage reruns only when the content of
 its inputs changes. In route-7 and eco-5, at four threads to placement and
 eight after, synthesis to detailed route took 1 h 36 min, the ECO with the
 finishing stage and the hand-off views 1 h 13 min, and the own checks with
-the sign-off run 23 minutes.
+the sign-off run 23 minutes; in signoff-5 the own checks, the hand-off
+and the sign-off run took 28 minutes.
 
 ## RTL freeze
 
@@ -244,5 +267,7 @@ these figures at 54% starting utilization:
 | Die | 208.12 x 139.32 um (28,995 um2) |
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and is named in the run log. The gate-level miss of signoff-4 is such a
-test; the change it calls for has not been made.
+and is named in the run log. The only change since the freeze is the move of
+two cross-unit assertions into `rtl/rcal.sv`, disabled in reset entry,
+after the directed reset run showed them firing on correct weights
+(`runs/reset-entry.rst`); the synthesized netlist is byte-identical.
