@@ -51,6 +51,8 @@ eco-5                528faca     3      GDS              +23.19 ps      0       
 signoff-4            4f377da     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
 release run (rc1)    e0b648b     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
 route-8 (detailed)   5bb15d4     3      detailed route   --             --        --          0      0                 15,891
+signoff-5            ef2c057     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
+release run (1.0)    d72b1d4     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -65,7 +67,8 @@ identical to route-6's. signoff-4 failed only gatesim (one seed of the
 gate-level bench, see ``signoff.rst``), and so did the release run of
 release candidate 1.0-rc1 on the same build. route-8 ran the stages again
 after a stopped run (``reset-entry.rst``); its routed database is identical
-to route-7's, so eco-5's final database stands.
+to route-7's, so eco-5's final database stands. signoff-5 and the release
+run of release 1.0 on that build ended in SIGNOFF PASS.
 
 2 Records
 =========

@@ -337,6 +337,28 @@ seed 3 included. Its time rose from 495 s to 746 s, mostly for
 mutants 28 of 30 and 18 of 20, and DRC 0 judged markers with 38,293 in the
 rules that stock blocks break too.
 
+Release run of release 1.0
+==========================
+
+The release run is ``signoff run signoff/rcal.toml --release -j 12 --out
+build/signoff/release`` at commit d72b1d4, on the build of signoff-5, with
+``signoff/pending`` empty. It took 13 min 56 s and ended in **SIGNOFF
+PASS**: 30 checks passed, among them record (22 of 22 items within their
+band of signoff-5's figures), rebuilt (7 of 7 committed hand-off views
+equal to the rebuilt ones) and goals (die area 28,995 um2 against at most
+29,000). frozen, antenna, levels and faults had nothing to judge. Commit
+d72b1d4 is therefore release 1.0.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  bench        14 of 14 items passed, 80 s
+   PASS  gatesim      20 of 20 items passed, 702 s
+   PASS  drc          3 of 3 items passed, 756 s
+   PASS  mutants      2 of 2 items passed, 796 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rcal: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release run of release candidate 1.0-rc1
 ========================================
 

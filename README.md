@@ -20,7 +20,8 @@ with the cells coloured by unit.
 
 The design is **signed off**: the whole sign-off run signoff-5 (`make
 signoff` at commit `ef2c057`) ended in SIGNOFF PASS, with 29 checks
-passed, and every own check passed. `signoff/pending` is empty. The
+passed, and every own check passed. The release run at `d72b1d4`, release
+1.0, passed as well (30 checks). `signoff/pending` is empty. The
 gate-level miss of signoff-4 (`wt_valid` high 12 clk_ref edges into a
 reset from one random start) was an error of the bench: the specification
 now bounds each port's reset entry (section 2.4), the bench checks the
@@ -156,10 +157,12 @@ measured on the paths themselves (`runs/signoff.rst`, signoff-4).
 
 ## Release 1.0
 
-Release 1.0 is the commit at which the release run (`signoff run
-signoff/rcal.toml --release`) passes on the build of signoff-5. Release
-candidate 1.0-rc1, commit `e0b648b`, failed its release run on the
-gate-level miss of signoff-4 and is kept as it was (`runs/signoff.rst`).
+Release 1.0 is commit `d72b1d4`, at which the release run (`signoff run
+signoff/rcal.toml --release`) on the build of signoff-5 ended in SIGNOFF
+PASS, with 30 checks passed (`runs/signoff.rst`). The commits after it
+change only documents and run records. Release candidate 1.0-rc1, commit
+`e0b648b`, failed its release run on the gate-level miss of signoff-4 and
+is kept as it was.
 
 The release contains:
 
