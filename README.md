@@ -68,7 +68,7 @@ since `be363ae`.
 | Static IR drop | 3% per rail | VSS 1.28% (8.9 mV), VDD 0.69% (4.8 mV) at 53.3 mW | signoff-5 | closed |
 | DRC, LVS, antennas | no marker | DRC: 0 judged markers on 59 of 294 windows; LVS passes; the router found no antenna violation (the kit has no antenna rules for sign-off) | signoff-5 | closed |
 | Detailed routing | no violation | 0 after eight passes; ECO routes clean at the first attempt in all three rounds | route-7, eco-5 | closed |
-| CI time | about 20 minutes | 7.4 minutes from a fresh clone with an empty HOME | CI rehearsal at `b607098` | closed |
+| CI time | about 20 minutes | 14.1 minutes from a fresh clone with an empty HOME, with the reset-entry checks | CI rehearsal at `259d333` | closed |
 
 Open items of the sign-off command stand in `signoff/pending`, which is
 empty.
@@ -235,7 +235,7 @@ sign-off command, the four-state reset check, the reset-entry checks
 placement with the floorplan and scan check, the scan shift simulation and
 `signoff run --early` on the placed database. The function checks and the
 flow run side by side (three make jobs). A run from a fresh clone with an
-empty HOME took 7.4 minutes at `b607098`. `build/` holds every output and can be a link to a
+empty HOME took 14.1 minutes at `259d333`. `build/` holds every output and can be a link to a
 cache folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
