@@ -49,18 +49,7 @@ esac
 # Functional models of the LVT and SLVT cells at SS, the corner of the flow.
 # read_liberty leaves out the clock gates, so ICGx2 comes from a hand model,
 # and the trace step below fails on any other cell without a model.
-read_commands=""
-for vt in LVT SLVT; do
-  for library in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_2*.lib*; do
-    case $library in
-      *.gz) unpacked=$out/lib/$(basename "$library" .gz)
-            gunzip -c "$library" > "$unpacked" ;;
-      *)    unpacked=$library ;;
-    esac
-    read_commands+="read_liberty -ignore_miss_func $unpacked; "
-  done
-done
-yosys -q -l "$out/cells.log" -p "$read_commands opt -full; opt_clean -purge; write_verilog -noattr $out/cells.v"
+scripts/cell_models.sh "$out"
 
 models=("$out/cells.v" tests/xprop/icg_model.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v)
 
