@@ -273,7 +273,8 @@ module corr_lane
   end
 
   regfile_64x64 u_file (
-    .clk          (clk),
+    .read_clk     (clk),
+    .write_clk    (clk),
     .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_address (read_address),

@@ -13,9 +13,9 @@ module estimator
   output logic                              result_acknowledge,
   input  logic                              result_zero,
   input  logic [CHAINS-1:0][2*VEC_BITS-1:0] result_vector,
-  input  logic [CHAINS-1:0][2*ACC_BITS-1:0] result_lag_minus,
-  input  logic [CHAINS-1:0][2*ACC_BITS-1:0] result_lag_zero,
-  input  logic [CHAINS-1:0][2*ACC_BITS-1:0] result_lag_plus,
+  output logic                              result_read,
+  output logic [5:0]                        result_word,
+  input  logic [2*ACC_BITS-1:0]             result_data,
 
   output logic                              wt_valid,
   output logic [3:0]                        wt_chain,
@@ -95,27 +95,24 @@ module estimator
   // ---------------------------------------------------------------------------
   // Operand fetch
   // ---------------------------------------------------------------------------
-  // Real and imaginary parts are fetched on two cycles to halve the select.
+  // Real and imaginary parts are taken on two cycles. A lag correlation
+  // comes from the result file, which holds its output between reads.
   logic                 fetch_imag;
   logic [ACC_BITS-1:0]  operand_word;
   logic [VEC_BITS-1:0]  vector_half;
   logic [DATA_BITS-1:0] operand_x;
   logic [DATA_BITS-1:0] operand_y;
 
-  assign fetch_imag = state == STATE_FETCH_IMAG;
+  assign fetch_imag  = state == STATE_FETCH_IMAG;
 
   always_comb begin
     vector_half = fetch_imag ? result_vector[chain][2*VEC_BITS-1:VEC_BITS]
                              : result_vector[chain][VEC_BITS-1:0];
-    case (source)
-      SOURCE_VECTOR: operand_word = ACC_BITS'(signed'(vector_half));
-      SOURCE_MINUS:  operand_word = fetch_imag ? result_lag_minus[chain][2*ACC_BITS-1:ACC_BITS]
-                                               : result_lag_minus[chain][ACC_BITS-1:0];
-      SOURCE_ZERO:   operand_word = fetch_imag ? result_lag_zero[chain][2*ACC_BITS-1:ACC_BITS]
-                                               : result_lag_zero[chain][ACC_BITS-1:0];
-      default:       operand_word = fetch_imag ? result_lag_plus[chain][2*ACC_BITS-1:ACC_BITS]
-                                               : result_lag_plus[chain][ACC_BITS-1:0];
-    endcase
+    if (source == SOURCE_VECTOR) begin
+      operand_word = ACC_BITS'(signed'(vector_half));
+    end else begin
+      operand_word = fetch_imag ? result_data[2*ACC_BITS-1:ACC_BITS] : result_data[ACC_BITS-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -169,6 +166,22 @@ module estimator
     .done       (divide_done),
     .quotient   (quotient)
   );
+
+  // ---------------------------------------------------------------------------
+  // Result file read port
+  // ---------------------------------------------------------------------------
+  // The next lag correlation of a chain is read as the CORDIC run before it
+  // ends, so the word is on the file's output in the fetch that follows.
+  // Words follow the engine's result pass: lag zero, lag minus, lag plus.
+  assign result_read = state == STATE_CORDIC && cordic_done && chain != '0 && source != SOURCE_PLUS;
+
+  always_comb begin
+    case (source)
+      SOURCE_VECTOR: result_word = {2'd1, chain};
+      SOURCE_MINUS:  result_word = {2'd0, chain};
+      default:       result_word = {2'd2, chain};
+    endcase
+  end
 
   // ---------------------------------------------------------------------------
   // Block sequence

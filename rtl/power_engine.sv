@@ -19,9 +19,9 @@ module power_engine
   input  logic                              result_acknowledge,
   output logic                              result_zero,
   output logic [CHAINS-1:0][2*VEC_BITS-1:0] result_vector,
-  output logic [CHAINS-1:0][2*ACC_BITS-1:0] result_lag_minus,
-  output logic [CHAINS-1:0][2*ACC_BITS-1:0] result_lag_zero,
-  output logic [CHAINS-1:0][2*ACC_BITS-1:0] result_lag_plus,
+  output logic                              result_write,
+  output logic [5:0]                        result_word,
+  output logic [2*ACC_BITS-1:0]             result_data,
   output logic                              busy
 );
 
@@ -502,24 +502,14 @@ module power_engine
   end
 
   // ---------------------------------------------------------------------------
-  // Result registers
+  // Result file write port
   // ---------------------------------------------------------------------------
+  // Word c holds the lag-zero correlation of chain c, word 16 + c its lag
+  // minus and word 32 + c its lag plus, in the order of the result pass.
   // After the last pass vector[0] holds v_15 and vector[k] holds v_(k-1).
-  logic result_write;
-
   assign result_write = captured.result;
-
-  always_ff @(posedge clk) begin
-    if (result_write) begin
-      if (captured.index < 6'(CHAINS)) begin
-        result_lag_zero[captured.index[3:0]] <= captured_data;
-      end else if (captured.index < 6'(2 * CHAINS)) begin
-        result_lag_minus[captured.index[3:0]] <= captured_data;
-      end else begin
-        result_lag_plus[captured.index[3:0]] <= captured_data;
-      end
-    end
-  end
+  assign result_word  = captured.index;
+  assign result_data  = captured_data;
 
   always_comb begin
     for (int i = 0; i < CHAINS; i++) begin

@@ -224,9 +224,12 @@ module rcal
   logic                                result_acknowledge;
   logic                                result_zero;
   logic [CHAINS-1:0][2*VEC_BITS-1:0]   result_vector;
-  logic [CHAINS-1:0][2*ACC_BITS-1:0]   result_lag_minus;
-  logic [CHAINS-1:0][2*ACC_BITS-1:0]   result_lag_zero;
-  logic [CHAINS-1:0][2*ACC_BITS-1:0]   result_lag_plus;
+  logic                                result_write;
+  logic [5:0]                          result_write_word;
+  logic [2*ACC_BITS-1:0]               result_write_data;
+  logic                                result_read;
+  logic [5:0]                          result_read_word;
+  logic [2*ACC_BITS-1:0]               result_read_data;
 
   power_engine u_engine (
     .clk               (clk_half),
@@ -241,10 +244,25 @@ module rcal
     .result_acknowledge(result_acknowledge),
     .result_zero       (result_zero),
     .result_vector     (result_vector),
-    .result_lag_minus  (result_lag_minus),
-    .result_lag_zero   (result_lag_zero),
-    .result_lag_plus   (result_lag_plus),
+    .result_write      (result_write),
+    .result_word       (result_write_word),
+    .result_data       (result_write_data),
     .busy              (core_status.engine_busy)
+  );
+
+  // The engine writes the lag correlations on clk_half and the estimator
+  // reads them on clk_quarter. Neither port runs while the other side owns
+  // the result, so no word is read and written on one edge.
+  regfile_64x64 u_results (
+    .read_clk     (clk_quarter),
+    .write_clk    (clk_half),
+    .scan_en      (scan_en),
+    .read_enable  (result_read),
+    .read_address (result_read_word),
+    .read_data    (result_read_data),
+    .write_enable (result_write),
+    .write_address(result_write_word),
+    .write_data   (result_write_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -258,9 +276,9 @@ module rcal
     .result_acknowledge(result_acknowledge),
     .result_zero       (result_zero),
     .result_vector     (result_vector),
-    .result_lag_minus  (result_lag_minus),
-    .result_lag_zero   (result_lag_zero),
-    .result_lag_plus   (result_lag_plus),
+    .result_read       (result_read),
+    .result_word       (result_read_word),
+    .result_data       (result_read_data),
     .wt_valid          (wt_valid),
     .wt_chain          (wt_chain),
     .wt_gain           (wt_gain),

@@ -1,9 +1,10 @@
 // ============================================================================
-// regfile_64x64.sv : lane register file with gated read and write clocks
+// regfile_64x64.sv : two-clock register file with gated clocks
 // ============================================================================
 
 module regfile_64x64 (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
@@ -13,27 +14,27 @@ module regfile_64x64 (
   input  logic [63:0] write_data
 );
 
-  logic read_clk;
-  logic write_clk;
+  logic gated_read_clk;
+  logic gated_write_clk;
 
   // One gate per macro clock pin, enabled by that port's access
   clock_gate u_read_gate (
-    .clk        (clk),
+    .clk        (read_clk),
     .enable     (read_enable),
     .test_enable(scan_en),
-    .gated_clk  (read_clk)
+    .gated_clk  (gated_read_clk)
   );
 
   clock_gate u_write_gate (
-    .clk        (clk),
+    .clk        (write_clk),
     .enable     (write_enable),
     .test_enable(scan_en),
-    .gated_clk  (write_clk)
+    .gated_clk  (gated_write_clk)
   );
 
   fakeregfile_64x64 u_macro (
-    .rclk     (read_clk),
-    .wclk     (write_clk),
+    .rclk     (gated_read_clk),
+    .wclk     (gated_write_clk),
     .ren_in   (read_enable),
     .wen_in   (write_enable),
     .raddr_in (read_address),
