@@ -227,3 +227,53 @@ def test_delay_error_keeps_delay_state():
     assert errors == 1
     assert writes[1][3] == 100
     assert writes[2][3] == 50
+
+
+# ----------------------------------------------------------------------------
+# Engine number formats
+# ----------------------------------------------------------------------------
+
+def stored_product(real, imag):
+    """A product as the engine keeps it between rows: exponent and 18-bit parts."""
+    magnitude = 0
+    for c in (real, imag):
+        magnitude |= c if c >= 0 else -c - 1
+    exponent = max(0, rm.bitlen(magnitude) - 17)
+    stored = (real >> exponent, imag >> exponent)
+    for c in stored:
+        assert -(1 << 17) <= c < (1 << 17)
+    return exponent, stored
+
+
+def renormalize_stored(products):
+    largest = 0
+    for real, imag in products:
+        for c in (real, imag):
+            largest |= c if c >= 0 else -c - 1
+    shift = rm.bitlen(largest)
+    result = []
+    for real, imag in products:
+        exponent, (stored_real, stored_imag) = stored_product(real, imag)
+        parts = []
+        for c in (stored_real, stored_imag):
+            parts.append(rm.wrap_signed((c << 17) >> (shift - exponent), 18))
+        result.append(tuple(parts))
+    return result
+
+
+def product_vectors(rng):
+    limit = 1 << 41
+    edges = [0, -1, 1, limit - 1, -limit, (1 << 17) - 1, -(1 << 17), 1 << 17, -(1 << 17) - 1]
+    yield [(edge, -edge - 1) for edge in edges] + [(0, 0)] * (rm.CHAINS - len(edges))
+    yield [(1 << 32, 0), (-(1 << 16), 0)] + [(0, 0)] * (rm.CHAINS - 2)
+    for bits in range(1, 42):
+        for _ in range(40):
+            size = 1 << bits
+            yield [(int(rng.integers(-size, size)), int(rng.integers(-size, size))) for _ in range(rm.CHAINS)]
+
+
+def test_stored_products_renormalize_exactly():
+    rng = np.random.default_rng(7)
+    for products in product_vectors(rng):
+        assert renormalize_stored(products) == rm.renormalize(products)
+

@@ -358,20 +358,35 @@ module power_engine
   // vector[0] is the operand of the entry in the scale register. In the first
   // row of each pass the ring takes the renormalized w, one component per
   // step, so the renormalize overlaps the first row.
-  logic [2*VEC_BITS-1:0]  vector [CHAINS];
-  logic [2*WIDE_BITS-1:0] product_sum [CHAINS];
-  logic [5:0]             norm_shift;
-  logic [2*VEC_BITS-1:0]  fresh;
-  logic signed [WIDE_BITS+16:0] widened_real;
-  logic signed [WIDE_BITS+16:0] widened_imag;
+  //
+  // Each product c is kept as c >>> e with e = max(0, bitlen |c| - 17), the
+  // part of c that the renormalize can still see. The block shift s is at
+  // least bitlen |c|, so (c << 17) >>> s equals ((c >>> e) << 17) >>> (s - e)
+  // in every bit.
+  localparam int EXPONENT_BITS = 5;
+
+  typedef struct packed {
+    logic [EXPONENT_BITS-1:0]   exponent;
+    logic signed [VEC_BITS-1:0] imag_part;
+    logic signed [VEC_BITS-1:0] real_part;
+  } product_t;
+
+  logic [2*VEC_BITS-1:0]        vector [CHAINS];
+  product_t                     product_sum [CHAINS];
+  logic [5:0]                   norm_shift;
+  logic [5:0]                   product_shift;
+  logic [2*VEC_BITS-1:0]        fresh;
+  logic signed [VEC_BITS+16:0]  widened_real;
+  logic signed [VEC_BITS+16:0]  widened_imag;
   logic signed [VEC_BITS-1:0]   normal_real;
   logic signed [VEC_BITS-1:0]   normal_imag;
-  logic                   row_done;
+  logic                         row_done;
 
-  assign widened_real = {product_sum[0][WIDE_BITS-1:0], 17'd0};
-  assign widened_imag = {product_sum[0][2*WIDE_BITS-1:WIDE_BITS], 17'd0};
-  assign normal_real  = VEC_BITS'(widened_real >>> norm_shift);
-  assign normal_imag  = VEC_BITS'(widened_imag >>> norm_shift);
+  assign product_shift = norm_shift - 6'(product_sum[0].exponent);
+  assign widened_real  = {product_sum[0].real_part, 17'd0};
+  assign widened_imag  = {product_sum[0].imag_part, 17'd0};
+  assign normal_real   = VEC_BITS'(widened_real >>> product_shift);
+  assign normal_imag   = VEC_BITS'(widened_imag >>> product_shift);
 
   always_comb begin
     if (captured.start) begin
@@ -459,10 +474,12 @@ module power_engine
   // ---------------------------------------------------------------------------
   // bitlen(max |c|) equals bitlen of the OR of all |c|, so an OR register
   // stands in for the maximum.
-  logic                 iteration_done;
-  logic [WIDE_BITS-2:0] magnitude_or;
-  logic [WIDE_BITS-2:0] magnitude_real;
-  logic [WIDE_BITS-2:0] magnitude_imag;
+  logic                     iteration_done;
+  logic [WIDE_BITS-2:0]     magnitude_or;
+  logic [WIDE_BITS-2:0]     magnitude_real;
+  logic [WIDE_BITS-2:0]     magnitude_imag;
+  logic [5:0]               row_length;
+  logic [EXPONENT_BITS-1:0] row_exponent;
 
   assign row_done       = accumulated.multiply && accumulated.last;
   assign magnitude_real = accumulate_real[WIDE_BITS-1] ? ~accumulate_real[WIDE_BITS-2:0]
@@ -470,12 +487,17 @@ module power_engine
   assign magnitude_imag = accumulate_imag[WIDE_BITS-1] ? ~accumulate_imag[WIDE_BITS-2:0]
                                                        : accumulate_imag[WIDE_BITS-2:0];
 
+  assign row_length   = bit_length(magnitude_real | magnitude_imag);
+  assign row_exponent = (row_length > 6'd17) ? EXPONENT_BITS'(row_length - 6'd17) : '0;
+
   always_ff @(posedge clk) begin
     if (row_done) begin
       for (int k = 0; k < CHAINS - 1; k++) begin
         product_sum[k] <= product_sum[k+1];
       end
-      product_sum[CHAINS-1] <= {accumulate_imag, accumulate_real};
+      product_sum[CHAINS-1].exponent  <= row_exponent;
+      product_sum[CHAINS-1].imag_part <= VEC_BITS'(accumulate_imag >>> row_exponent);
+      product_sum[CHAINS-1].real_part <= VEC_BITS'(accumulate_real >>> row_exponent);
     end else if (captured.load) begin
       for (int k = 0; k < CHAINS - 1; k++) begin
         product_sum[k] <= product_sum[k+1];
