@@ -277,3 +277,20 @@ def test_stored_products_renormalize_exactly():
     for products in product_vectors(rng):
         assert renormalize_stored(products) == rm.renormalize(products)
 
+
+def test_three_product_multiply_exact():
+    rng = np.random.default_rng(8)
+    low, high = -(1 << 17), (1 << 17) - 1
+    corners = [low, high, 0, -1, 1]
+    cases = [(a, b, c, d) for a in corners for b in corners for c in corners for d in corners]
+    cases += [tuple(int(x) for x in rng.integers(low, high + 1, 4)) for _ in range(20000)]
+    for a, b, c, d in cases:
+        for conjugate in (False, True):
+            signed_b = -b if conjugate else b
+            shared = c * (a + signed_b)
+            real = rm.wrap_signed(shared - signed_b * (c + d), 37)
+            imag = rm.wrap_signed(shared + a * (d - c), 37)
+            if conjugate:
+                assert (real, imag) == (a * c + b * d, a * d - b * c)
+            else:
+                assert (real, imag) == (a * c - b * d, a * d + b * c)

@@ -32,8 +32,7 @@ module power_engine
   // loads its read register on edge k + 1 and holds it through edge k + 2.
   localparam int READ_LATENCY = 2;
   localparam int GAP_CYCLES   = (READ_LATENCY + 3 > 5) ? READ_LATENCY + 3 : 5;
-  localparam int PRODUCT_BITS = 2 * VEC_BITS;
-  localparam int SUM_BITS     = PRODUCT_BITS + 1;
+  localparam int SUM_BITS     = 2 * VEC_BITS + 1;
   localparam int WIDE_BITS    = 42;
   localparam int RESULT_OPS   = 3 * CHAINS;
 
@@ -409,22 +408,35 @@ module power_engine
   // ---------------------------------------------------------------------------
   // Complex multiply and accumulate
   // ---------------------------------------------------------------------------
-  logic signed [VEC_BITS-1:0]     vector_real;
-  logic signed [VEC_BITS-1:0]     vector_imag;
-  logic signed [PRODUCT_BITS-1:0] real_real;
-  logic signed [PRODUCT_BITS-1:0] imag_imag;
-  logic signed [PRODUCT_BITS-1:0] real_imag;
-  logic signed [PRODUCT_BITS-1:0] imag_real;
-  logic signed [SUM_BITS-1:0]     sum_real;
-  logic signed [SUM_BITS-1:0]     sum_imag;
-  logic signed [WIDE_BITS-1:0]    accumulate_real;
-  logic signed [WIDE_BITS-1:0]    accumulate_imag;
-  operation_t                     multiplied;
-  operation_t                     summed;
-  operation_t                     accumulated;
+  // Three products: with a + jb the entry, b negated below the diagonal,
+  // and c + jd the vector component, the real part is c(a + b) - b(c + d)
+  // and the imaginary part c(a + b) + a(d - c).
+  localparam int GAUSS_BITS = 2 * VEC_BITS + 2;
+
+  logic signed [VEC_BITS-1:0]   vector_real;
+  logic signed [VEC_BITS-1:0]   vector_imag;
+  logic signed [VEC_BITS:0]     entry_imag_signed;
+  logic signed [VEC_BITS:0]     entry_sum;
+  logic signed [VEC_BITS:0]     vector_sum;
+  logic signed [VEC_BITS:0]     vector_difference;
+  logic signed [GAUSS_BITS-1:0] shared_product;
+  logic signed [GAUSS_BITS-1:0] real_product;
+  logic signed [GAUSS_BITS-1:0] imag_product;
+  logic signed [SUM_BITS-1:0]   sum_real;
+  logic signed [SUM_BITS-1:0]   sum_imag;
+  logic signed [WIDE_BITS-1:0]  accumulate_real;
+  logic signed [WIDE_BITS-1:0]  accumulate_imag;
+  operation_t                   multiplied;
+  operation_t                   summed;
+  operation_t                   accumulated;
 
   assign vector_real = vector[0][VEC_BITS-1:0];
   assign vector_imag = vector[0][2*VEC_BITS-1:VEC_BITS];
+
+  assign entry_imag_signed = scaled.conjugate ? -(VEC_BITS+1)'(entry_imag) : (VEC_BITS+1)'(entry_imag);
+  assign entry_sum         = (VEC_BITS+1)'(entry_real) + entry_imag_signed;
+  assign vector_sum        = (VEC_BITS+1)'(vector_real) + (VEC_BITS+1)'(vector_imag);
+  assign vector_difference = (VEC_BITS+1)'(vector_imag) - (VEC_BITS+1)'(vector_real);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -439,22 +451,14 @@ module power_engine
   end
 
   always_ff @(posedge clk) begin
-    real_real <= entry_real * vector_real;
-    imag_imag <= entry_imag * vector_imag;
-    real_imag <= entry_real * vector_imag;
-    imag_real <= entry_imag * vector_real;
+    shared_product <= GAUSS_BITS'(vector_real) * GAUSS_BITS'(entry_sum);
+    real_product   <= GAUSS_BITS'(entry_imag_signed) * GAUSS_BITS'(vector_sum);
+    imag_product   <= GAUSS_BITS'(entry_real) * GAUSS_BITS'(vector_difference);
   end
 
-  // Below the diagonal the entry is conjugated, which flips the sign of the
-  // two products that carry its imaginary part.
   always_ff @(posedge clk) begin
-    if (multiplied.conjugate) begin
-      sum_real <= SUM_BITS'(real_real) + SUM_BITS'(imag_imag);
-      sum_imag <= SUM_BITS'(real_imag) - SUM_BITS'(imag_real);
-    end else begin
-      sum_real <= SUM_BITS'(real_real) - SUM_BITS'(imag_imag);
-      sum_imag <= SUM_BITS'(real_imag) + SUM_BITS'(imag_real);
-    end
+    sum_real <= SUM_BITS'(shared_product - real_product);
+    sum_imag <= SUM_BITS'(shared_product + imag_product);
   end
 
   always_ff @(posedge clk) begin
