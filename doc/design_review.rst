@@ -208,3 +208,59 @@ F2    Directed reset entry in the estimator's   minor     The two checks moved t
       the design: every weight written in
       those cases was the model's.
 ====  ========================================  ========  ==========================================  ================================
+
+6 Review of the area and power recovery
+=======================================
+
+The changes of the area and power recovery (the result file, the narrow
+product store, the three-product multiply, the spare cells and the smaller
+outline) change the architecture, so the changed plan was reviewed in the
+same way, from the requirements and the plan alone. The review found no
+fault in the two number formats, the result file's write-to-read
+separation, its read timing, a reset in mid-write or mid-read, the
+four-state reset check, LVS and equivalence with the spare cells, or the
+12 um channels. Its findings are listed in the following table.
+
+====  ========================================  ========  ==========================================  ================================
+No.   Failing case                              Severity  Fix                                         Covered by
+====  ========================================  ========  ==========================================  ================================
+A1    The plan hung every macro clock gate on   medium    The result file's write gate is a sink of   the clock report (``make
+      the clk_ref tree. For the result file               the clk_half tree and its read gate a sink  clock_report``) lists the file's
+      that would write each word on two clk_ref           of the clk_quarter tree; only the SRAM and  wclk under clk_half and its rclk
+      edges and time the engine's write path              lane-file gates move to the clk_ref tree   under clk_quarter
+      against 1017 ps instead of 2034.5 ps.               (Spec 8).
+
+A2    The outline table still gave the frozen   medium    The outline is derived again from the new   floorplan check (utilization
+      netlist's figures. The new die of about             netlist after the scan swap, with the       54.0%) on the placed database
+      190.6 x 127.7 um holds 54% only if the              spare cells (Spec 7.1).
+      standard cells shrink by about 25%.
+
+A3    The spare flip-flops were in no rule of   medium    The spare cells have their own section,     scan shift check on the placed
+      the scan section, so a chain check built            which gives their count, names, ties,       and final databases (every chain,
+      from it would flag 144 flops off the                placement and exclusion from the chains     spare flops left out)
+      chains.                                             (Spec 6, 7.4).
+
+A4    The widths of the three-product multiply  minor     The widths are stated: 19-bit pre-sums and  model tests
+      and the narrow store were not stated. A             negated b, 38-bit products, 37-bit sums,    ``test_three_product_multiply_exact``
+      5-bit renormalize shift gives 0 instead             a 5-bit e and a 6-bit shift (Spec 3.4).     and
+      of -1 for w_1 = -2^16 when bitlen(M) = 33.                                                      ``test_stored_products_renormalize_exactly``
+                                                                                                      (with that case), the bench on RTL
+                                                                                                      and netlists
+
+A5    One tie cell per group would drive 88     minor     One tie cell per kind, so no tie output     sign-off electrical check
+      inputs.                                             drives more than 24 inputs (Spec 7.4).
+
+A6    The spare flip-flops' tied clocks show    minor     The flow's constraint check counts a clock  CI flow through placement and
+      as unclocked registers in check_setup.              pin driven by a tie cell apart and fails    ``signoff run --early``
+                                                          on every other unclocked pin.
+
+A7    A uniform 6 x 4 grid puts 12 of the 24    minor     A point on a macro or its halo moves to     spare placement report of the
+      groups on macros or in their pin                    the macro's inner end (Spec 7.4).           floorplan stage
+      channels.
+
+A8    In the shift mode both of the result      minor     None needed, since the words written in     the sentence is qualified
+      file's ports clock on every clk_scan                shift are written again before they are     (Spec 5)
+      edge, so the plan's statement that the              read. The plan now says so.
+      ports never run at once held only in the
+      func mode.
+====  ========================================  ========  ==========================================  ================================

@@ -8,7 +8,7 @@ Maizuru-RCAL Receive Reciprocity Tracker: Specification
 The receive reciprocity tracker (``rcal``) learns the gain, phase and delay of
 each of the 16 receive chains of one chain group relative to the group's
 reference chain (chain 0), from live uplink samples. The chip carries four
-identical trackers. Each is one flat block in ASAP7 with eight SRAM macros at
+identical trackers. Each is one flat block in ASAP7 with nine SRAM macros at
 ``LANES`` = 3.
 
 A block is 256 snapshots of the 16 chains. It passes through five units in
@@ -298,17 +298,31 @@ The engine works on the clk_half clock.
    t = bitlen(M) - 17, the new vector is v = w >>> t for t > 0 and
    v = w << -t otherwise. Every component then fits 18 bits.
 5. After eight iterations it reads entries e(0, i), 136 + i and 152 + i for
-   every chain into the result registers for the estimator, and releases the
-   register files.
+   every chain and writes them to words i, 16 + i and 32 + i of the result
+   file, a 64x64 register file written on clk_half and read on clk_quarter,
+   and releases the lane register files.
 
 The results stay unchanged until the estimator acknowledges them. The engine
 takes the next matrix only after that.
+
+Two number formats keep the engine small without changing any result. The
+complex product (a + jb)(c + jd) is formed from three products,
+c(a + b) - b(c + d) and c(a + b) + a(d - c), with b negated for an entry
+below the diagonal. The negated b, both pre-sums and d - c are 19-bit
+values, the three products are 38 bits and the two sums 37 bits, so no
+step wraps. Between its row and the renormalize each component c of w is
+kept as c >>> e in 18 bits, with a 5-bit e = max(0, bitlen(|c|) - 17) for
+the row, where |c| is the larger of (c >= 0 ? c : -c - 1) over the row's
+two parts. The renormalize then shifts the kept value, widened by 17 bits,
+right by the 6-bit amount bitlen(M) - e (0 to 41). Since bitlen(M) is at
+least e + 17 whenever e > 0, this gives the value of step 4 in every bit.
 
 3.5 Estimator
 -------------
 
 The estimator works on the clk_quarter clock with one vectoring CORDIC and one
-sequential divider.
+sequential divider. It takes the vector from the engine's registers and the
+lag correlations from the result file, one word for each CORDIC run.
 
 The CORDIC takes signed integers x and y and returns a magnitude and a 16-bit
 angle (2 pi = 65536), using a 36-bit datapath in which no step overflows.
@@ -376,16 +390,22 @@ enabled by that port's access, because the Liberty views charge 1.345 pJ on
 every clock edge whatever the enables. The macros are listed in the following
 table.
 
-=================  =================  =====  ============  ==============================
-Macro              Use                Count  Size (um)     Clocks
-=================  =================  =====  ============  ==============================
-fakeram_256x64     capture buffer     5      16.72 x 42.0  clk_ref, gated by chip enable
-fakeregfile_64x64  lane accumulators  LANES  8.36 x 28.0   rclk and wclk from clk_ref, each gated
-=================  =================  =====  ============  ==============================
+=================  ==================  =====  ============  ==========================================
+Macro              Use                 Count  Size (um)     Clocks
+=================  ==================  =====  ============  ==========================================
+fakeram_256x64     capture buffer      5      16.72 x 42.0  clk_ref, gated by chip enable
+fakeregfile_64x64  lane accumulators   LANES  8.36 x 28.0   rclk and wclk from clk_ref, each gated
+fakeregfile_64x64  engine result file  1      8.36 x 28.0   wclk from clk_half, rclk from clk_quarter,
+                                                            each gated
+=================  ==================  =====  ============  ==========================================
 
 Both have only a typical timing view, so they carry a 10% delay derate, and
 figures that depend on them are estimates. The register file's write mask is
-tied high.
+tied high. In the func mode the result file's two ports never run at once,
+because the engine writes it only before it raises its result and the
+estimator reads it only while the result is valid. In the shift mode both
+gates are open and both ports clock on every clk_scan edge. The words that
+this writes are written again in the next result pass before they are read.
 
 6 Scan
 ======
@@ -394,7 +414,8 @@ Every core flip-flop is a mux-D scan flop (SDFH, whose QN output inverts the
 chain). Core chains shift on clk_scan from ``scan_in[k]`` to ``scan_out[k]``,
 16 of them, and the ring flip-flops form one chain on clk_ring from
 ``scan_ring_in`` to ``scan_ring_out``. The first stage of every synchronizer
-and the divider counter are left off the chains. The scan ports exist in the
+and the divider counter are left off the chains, and so are the spare
+flip-flops of section 7.4, whose clocks are tied low. The scan ports exist in the
 RTL, with the outputs tied low, and are stitched in layout.
 
 7 Floorplan
@@ -403,20 +424,23 @@ RTL, with the outputs tied low, and are stitched in layout.
 7.1 Outline
 -----------
 
-The outline is derived from the netlist after the scan swap, at 54%
-starting utilization and an aspect of 3:2 with the long side west to east.
-The figures of the frozen-size netlist (``LANES`` = 3) are given in the
-following table.
+The outline is derived from the netlist after the scan swap, with the
+spare cells, at 54% starting utilization and an aspect of 3:2 with the
+long side west to east. The planned size is the synthesized netlist of
+``LANES`` = 3 with the result file, the narrow product store and the
+three-product multiply. Its figures are given in the following table.
 
-==========================  ===========================
+==========================  ===========================================
 Item                        Value
-==========================  ===========================
-standard-cell area          11,042 um2 (after the scan swap)
-macro area                  4,213 um2 (5 + 3 macros)
-core                        205.96 x 137.16 um (28,249 um2)
-die                         208.12 x 139.32 um
+==========================  ===========================================
+cells after synthesis       62,292 standard cells and 9 macros
+standard-cell area          8,330 um2 (after the scan swap, with 121 um2
+                            of spare cells)
+macro area                  4,448 um2 (5 SRAMs, 4 register files)
+core                        188.46 x 125.55 um (23,661 um2)
+die                         190.62 x 127.71 um (24,344 um2)
 starting utilization        54.0%
-==========================  ===========================
+==========================  ===========================================
 
 7.2 Placement along the data flow
 ---------------------------------
@@ -429,7 +453,7 @@ every signal pin lies on an M4 track and under an M5 track. A macro within
 one pitch of a core edge counts as flush with it. The macros of the
 north row are mirrored about the x axis, so that the pins of both rows face
 the open gap between them. Both macros have their pins on the west edge, so
-each macro has a channel of 14 um or more to its west for the pin nets and
+each macro has a channel of 12 um or more to its west for the pin nets and
 their hold buffers. Rows are cut 2 um around every macro.
 
 =========================  ==================================================
@@ -441,7 +465,8 @@ west half                  five capture SRAMs, three flush with the south edge,
                            between the rows
 centre                     lane register files, ceil(LANES/2) flush with the
                            north edge and the rest flush with the south edge,
-                           the engine in the gap between them
+                           the result file flush with the south edge east of
+                           them, the engine in the gap between the rows
 east band                  estimator and the weight port registers
 north centre               ring node, configuration and status registers
 core centre                divider and its two clock gates, at the root of
@@ -474,7 +499,43 @@ and each macro has its own grid of M5 stripes and M8 straps joined up to M9.
 The block's supply pins are the M9 straps. Signals route on M2 to M7. The
 static IR drop on each rail must not exceed 3% with the Liberty power of the
 workload and, on top of it, 3 mW for each fakeram_256x64 and 2.5 mW for each
-fakeregfile_64x64.
+fakeregfile_64x64, the result file included (22.5 mW of macro power in all).
+
+7.4 Spare cells
+---------------
+
+The block carries spare cells so that a later logic fix can be made in the
+metal layers alone. There are 24 groups on a grid of six columns and four
+rows over the core. A grid point that falls on a macro or its halo moves to
+the macro's inner end, so that no group sits in a pin channel. Each group
+holds the cells of the following table, every input held low by a tie cell
+of its kind and every output left open.
+
+=============  ========================  ===========  ======
+Kind           Cell                      Per group    Total
+=============  ========================  ===========  ======
+scan flop      SDFHx1_ASAP7_75t_L        6            144
+AND-OR         AO22x1_ASAP7_75t_L        6            144
+NAND           NAND2x1_ASAP7_75t_L       8            192
+NOR            NOR2x1_ASAP7_75t_L        8            192
+inverter       INVx2_ASAP7_75t_L         8            192
+tie low        TIELOx1_ASAP7_75t_L       5            120
+=============  ========================  ===========  ======
+
+The kit has no 2:1 multiplexer among its LVT cells, so a multiplexer is
+made from an AO22 cell and a spare inverter on the select. No tie output
+drives more than 24 inputs. The spares are created before the outline is
+computed and count in the 54% starting utilization (1.6% of the cells and
+121 um2). They are placed FIRM and marked dont_touch in the database, so
+that no placement, repair, tree or ECO step moves, resizes or removes them,
+and they are left off the scan chains. The spare flip-flops' clocks are
+tied, so timing sees them as constant. A metal-only change finds them by
+name, ``spare_<group>_<kind>_<n>`` with the tie cell
+``spare_<group>_<kind>_tie`` on the net ``spare_<group>_<kind>_low``, and
+by the placement report ``reports/spare_cells.rpt`` of the floorplan stage,
+which lists every spare cell with its location. It clears the dont_touch
+mark of the cells that it uses, disconnects their inputs from the tie net
+and connects them in the metal layers.
 
 8 Clock trees
 =============
@@ -483,9 +544,13 @@ The divider and its two clock gates are placed at the centre of the core
 (x = 103 to 138 um, y = 69 to 89 um in route-7), among their loads, and
 the clk_ref net runs to them from the south pin ahead of the first tree
 buffer. Three trees are built, for clk_ref, clk_half and clk_quarter,
-and clk_ring has its own. The macro clock gates are disconnected before the
-trees are built and are hung on the clk_ref register tree afterwards, each
-from a mid-tree node, balanced to the flip-flops that talk to the macro. The
+and clk_ring has its own. The clock gates of the capture SRAMs and the lane
+files are disconnected before the trees are built and are hung on the
+clk_ref register tree afterwards, each from a mid-tree node, balanced to the
+flip-flops that talk to the macro. The result file's write gate is a sink of
+the clk_half tree and its read gate a sink of the clk_quarter tree, so the
+file's wclk is timed with the engine's flip-flops and its rclk with the
+estimator's. The
 targets are given in the following table, at SS and at FF. A sink is a
 register or macro clock pin, clock gates excluded, and its latency is taken
 midway between its early and late arrival. Skew is the largest minus the

@@ -81,12 +81,15 @@ proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
 # ----------------------------------------------------------------------------
 # Macros: count, rows, orientation, flush edges
 # ----------------------------------------------------------------------------
-set srams {}
-set files {}
+set srams   {}
+set files   {}
+set results {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram_256x64    { lappend srams $inst }
-    fakeregfile_64x64 { lappend files $inst }
+    fakeregfile_64x64 {
+      if {[string match u_array.* [$inst getName]]} { lappend files $inst } else { lappend results $inst }
+    }
   }
 }
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -131,16 +134,24 @@ foreach inst $files {
 }
 set lanes [llength $files]
 if {[dict get $file_rows north] == ($lanes + 1) / 2 && [dict get $file_rows south] == $lanes / 2} {
-  pass "$lanes register files, [dict get $file_rows north] flush north and [dict get $file_rows south] flush south"
+  pass "$lanes lane files, [dict get $file_rows north] flush north and [dict get $file_rows south] flush south"
 } else {
   fail "register files: rows $file_rows for $lanes lanes"
 }
+foreach inst $results {
+  if {[macro_row $inst] ne "south" || [$inst getOrient] ne "R0"} {
+    fail "[$inst getName] is not flush south in R0"
+  } else {
+    pass "result file flush south (R0)"
+  }
+}
+if {[llength $results] != 1} { fail "[llength $results] result files, expected one" }
 
 # Macro signal pins on the M4 tracks (y) and under the M5 tracks (x)
 set track_pitch  [expr {round(0.048 * $dbu)}]
 set track_offset [expr {round(0.012 * $dbu)}]
 set off_grid 0
-foreach inst [concat $srams $files] {
+foreach inst [concat $srams $files $results] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     set box [$iterm getBBox]
@@ -156,7 +167,7 @@ if {$off_grid} { fail "$off_grid macro signal pins off the M4/M5 track grid" } e
 # ----------------------------------------------------------------------------
 # Keep-outs and channels
 # ----------------------------------------------------------------------------
-set macros [concat $srams $files]
+set macros [concat $srams $files $results]
 set blocked 0
 foreach inst $macros {
   set box [$inst getBBox]
@@ -322,6 +333,7 @@ foreach {in_port out_port} $chain_ports {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 if {$scan_flops != [dict size $visited]} {

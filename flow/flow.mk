@@ -75,7 +75,7 @@ SETTINGS_place        = FLOW_THREADS=$(FLOW_THREADS) SLOW_LIBS=$(SLOW_LIBS) FLOW
 
 SYNTH_INPUTS        = flow/config.mk $(sort $(wildcard rtl/*.sv)) $(CONSTRAINTS)
 SCAN_INPUTS         = $(FLOW_DIR)/1_synth.v $(FLOW_SCRIPTS)/scan.tcl
-FLOORPLAN_INPUTS    = $(FLOW_DIR)/scan.odb $(FLOW_SCRIPTS)/floorplan.tcl $(CHECKS) $(CONSTRAINTS)
+FLOORPLAN_INPUTS    = $(FLOW_DIR)/scan.odb $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(CHECKS) $(CONSTRAINTS)
 PDN_INPUTS          = $(FLOW_DIR)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(CHECKS)
 GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/pdn.odb $(FLOW_SCRIPTS)/global_place.tcl $(CHECKS) $(CONSTRAINTS)
 PLACE_INPUTS        = $(FLOW_DIR)/global_place.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \

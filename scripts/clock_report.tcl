@@ -34,8 +34,14 @@ if {[info commands ord::get_db] ne ""} {
   read_sdc $::env(CLOCK_REPORT_SDC)
   set_propagated_clock [all_clocks]
 
+  # A clock pin held by a tie cell (the spare flops) is no sink
   set sinks {}
-  foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    dict set sinks [get_full_name $pin] $pin
+  }
   foreach cell [get_cells -hierarchical *] {
     if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] { dict set sinks [get_full_name $pin] $pin }

@@ -18,12 +18,37 @@ proc read_checked_sdc {file} {
   }
 }
 
-# Every endpoint timed, no unclocked register, no combinational loop
+# Every endpoint timed, no unclocked register, no combinational loop. A
+# register clock pin driven by a tie cell (the spare flops) is reported as
+# unclocked by check_setup but is not counted, as in sign-off.
+proc tied_off {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} { return 0 }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set log [utl::teeStringEnd]
-  if {[regexp -line {^Warning:.*|^.*\[WARNING STA-[0-9]+\].*$} $log]} {
+  set faults 0
+  set tied 0
+  set unclocked 0
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+      set unclocked 1
+    } elseif {$unclocked && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+      if {[tied_off $pin_name]} { incr tied } else { incr faults }
+    } else {
+      set unclocked 0
+      if {[regexp {^Warning:|\[WARNING STA-[0-9]+\]} $line]} { incr faults }
+    }
+  }
+  if {$tied} { puts "register clock pins tied off: $tied" }
+  if {$faults} {
     error "check_setup found unconstrained or unclocked logic"
   }
 }

@@ -56,12 +56,13 @@ foreach clock {clk_half clk_quarter} {
   }
 }
 
+# Only the gates on the clk_ref net are moved. The result file's gates sit
+# on the divided clocks and stay sinks of those trees.
+set root_net [[$block findBTerm clk_ref] getNet]
 set macro_gates {}
 foreach gate $gate_cells {
-  if {[macro_clock_pin $gate] ne ""} { lappend macro_gates $gate }
+  if {[macro_clock_pin $gate] ne "" && [db_net_of [pin_of $gate CLK]] eq $root_net} { lappend macro_gates $gate }
 }
-
-set root_net [[$block findBTerm clk_ref] getNet]
 puts "divider gates: [llength $divider_gates], macro clock gates: [llength $macro_gates]"
 
 # The clk_ref registers that talk to a macro, found while its gate is still
@@ -109,8 +110,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# The divider gates sit beside the clk_ref entry and are fed from the port
-# net ahead of the first tree buffer, so each divided tree starts at the root.
+# The divider gates are fed from the port net ahead of the first tree
+# buffer, so each divided tree starts at the root.
 foreach gate $divider_gates {
   [sta::sta_to_db_pin [pin_of $gate CLK]] connect $root_net
 }

@@ -15,6 +15,13 @@ set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Created ahead of the outline, so that their area is in the starting
+# utilization, and placed once the rows and taps exist
+source flow/scripts/spare_cells.tcl
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 set cell_area  0.0
@@ -67,7 +74,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # ----------------------------------------------------------------------------
 # Capture SRAMs in the west half, three flush with the south edge and two
 # with the north edge. Lane register files in the centre, the first half
-# (rounded up) flush with the north edge. The pins of both macros are on the
+# (rounded up) flush with the north edge, and the result file east of the
+# south lane files, between the engine and the estimator. The pins of both
+# macros are on the
 # west edge, so each macro has a channel to its west for the pin nets and
 # their hold buffers. The north row is mirrored, so that the clock and
 # control pins of both rows face the gap between them.
@@ -77,9 +86,11 @@ set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 
 set tap_band    18.0
-set channel     14.0
+set channel     12.0
 
 proc by_index {a b} {
+  set index_a 99
+  set index_b 99
   regexp {\[([0-9]+)\\?\]} [$a getName] -> index_a
   regexp {\[([0-9]+)\\?\]} [$b getName] -> index_b
   return [expr {$index_a - $index_b}]
@@ -162,11 +173,16 @@ proc place_row {insts x edge} {
   return $x
 }
 
-set srams     [instances_of $macros fakeram_256x64]
-set files     [instances_of $macros fakeregfile_64x64]
-set north     [expr {([llength $files] + 1) / 2}]
-if {[llength $srams] != 5 || [llength $files] < 3} {
-  error "expected five capture SRAMs and three to five register files"
+# The result file is the register file outside the correlation array
+set srams   [instances_of $macros fakeram_256x64]
+set files   {}
+set results {}
+foreach inst [instances_of $macros fakeregfile_64x64] {
+  if {[string match u_array.* [$inst getName]]} { lappend files $inst } else { lappend results $inst }
+}
+set north   [expr {([llength $files] + 1) / 2}]
+if {[llength $srams] != 5 || [llength $files] < 3 || [llength $results] != 1} {
+  error "expected five capture SRAMs, three to five lane files and one result file"
 }
 
 puts "macro placement"
@@ -177,7 +193,7 @@ place_row [lrange $srams 3 4] $sram_x0 north
 # The lane files start one channel east of the SRAM rows
 set file_x0 [expr {$sram_end}]
 place_row [lrange $files 0 [expr {$north - 1}]] $file_x0 north
-set file_end [place_row [lrange $files $north end] $file_x0 south]
+set file_end [place_row [concat [lrange $files $north end] $results] $file_x0 south]
 if {$file_end > $core_x1 - 20.0} { error "the register files leave no east band" }
 
 foreach inst $macros { $inst setPlacementStatus FIRM }
@@ -186,13 +202,16 @@ check_macros $block
 # ----------------------------------------------------------------------------
 # Keep-outs and taps
 # ----------------------------------------------------------------------------
-# Rows are cut 2 um around each macro, which leaves 10 um of rows in each
+# Rows are cut 2 um around each macro, which leaves 8 um of rows in each
 # channel. The tap cell also serves as end cap, so every row segment ends on
 # a tap and no short row beside a macro is left without one.
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 25
 foreach inst $macros { $inst setHalo [um $halo] [um $halo] [um $halo] [um $halo] 0 }
+
+# Spare groups, clear of the taps
+place_spare_groups $block $flow_dir/reports/spare_cells.rpt
 
 # ----------------------------------------------------------------------------
 # Pins

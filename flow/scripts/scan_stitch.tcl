@@ -9,10 +9,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Core chains take every flop on clk_ref, clk_half and clk_quarter, which all
 # shift on clk_scan. The ring flops form a chain of their own on clk_ring.
+# The spare flops (spare_*) stay off every chain.
 proc scan_flops_on {clocks} {
   set found {}
   foreach inst [get_cells [all_registers -edge_triggered -clock $clocks]] {
     set db_inst [sta::sta_to_db_inst $inst]
+    if {[string match spare_* [$db_inst getName]]} continue
     if {[string match SDFH* [[$db_inst getMaster] getName]]} { lappend found $db_inst }
   }
   return $found
@@ -45,6 +47,7 @@ set ring_flops [scan_flops_on clk_ring]
 
 set scan_total 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_total }
 }
 if {[llength $core_flops] + [llength $ring_flops] != $scan_total} {

@@ -15,6 +15,7 @@ BUFFER_CELLS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER_CELLS = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+SPARE_CELL = re.compile(r"^spare_")
 
 
 def tokens(text):
@@ -230,7 +231,9 @@ def trace(args):
 
     netlist.connect(models)
 
-    flops = sorted(name for name, cell in netlist.cell_of.items() if SCAN_FLOP.match(cell))
+    # Spare flops have their clock tied low and belong to no chain
+    flops = sorted(name for name, cell in netlist.cell_of.items()
+                   if SCAN_FLOP.match(cell) and not SPARE_CELL.match(name))
     domain = {}
     for flop in flops:
         domain[flop] = clock_source(netlist, netlist.instances[flop].get("CLK"))
