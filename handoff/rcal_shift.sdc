@@ -35,20 +35,22 @@ set_case_analysis 0 [get_pins {u_buffer.g_slice[3].u_sram.u_gate.u_icg/SE}]
 set_case_analysis 0 [get_pins {u_buffer.g_slice[4].u_sram.u_gate.u_icg/SE}]
 set_case_analysis 0 [get_pins {u_divider.u_half_gate.u_icg/SE}]
 set_case_analysis 0 [get_pins {u_divider.u_quarter_gate.u_icg/SE}]
+set_case_analysis 0 [get_pins {u_results.u_read_gate.u_icg/SE}]
+set_case_analysis 0 [get_pins {u_results.u_write_gate.u_icg/SE}]
 
 # ----------------------------------------------------------------------------
 # Port budgets against the mean clock arrival
 # ----------------------------------------------------------------------------
-set_input_delay 0 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring.out_data[17]$_SDFF_PN0_/CLK}] [get_ports {ring_in_data[*] ring_in_valid scan_ring_in}]
-set_input_delay 5000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring.out_data[17]$_SDFF_PN0_/CLK}] [get_ports {ring_in_data[*] ring_in_valid scan_ring_in}]
-set_input_delay 0 -clock [get_clocks {clk_ring}] -add_delay -reference_pin [get_pins {u_ring.out_data[17]$_SDFF_PN0_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0 -clock [get_clocks {clk_scan}] -add_delay -reference_pin [get_pins {u_engine.product_sum[1][458]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
-set_input_delay 0 -clock [get_clocks {clk_scan}] -min -add_delay -reference_pin [get_pins {u_engine.product_sum[1][458]$_DFFE_PP_/CLK}] [get_ports {scan_en scan_in[*] slot_strobe tap_grp[*] tap_iq[*] tap_valid}]
-set_input_delay 5000 -clock [get_clocks {clk_scan}] -max -add_delay -reference_pin [get_pins {u_engine.product_sum[1][458]$_DFFE_PP_/CLK}] [get_ports {scan_en scan_in[*] slot_strobe tap_grp[*] tap_iq[*] tap_valid}]
-set_output_delay 0 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring.out_data[17]$_SDFF_PN0_/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_ring_out}]
-set_output_delay 5000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring.out_data[17]$_SDFF_PN0_/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_ring_out}]
-set_output_delay 0 -clock [get_clocks {clk_scan}] -min -add_delay -reference_pin [get_pins {u_engine.product_sum[1][458]$_DFFE_PP_/CLK}] [get_ports {scan_out[*] tap_phase wt_angle[*] wt_chain[*] wt_delay[*] wt_gain[*] wt_phase wt_valid}]
-set_output_delay 5000 -clock [get_clocks {clk_scan}] -max -add_delay -reference_pin [get_pins {u_engine.product_sum[1][458]$_DFFE_PP_/CLK}] [get_ports {scan_out[*] tap_phase wt_angle[*] wt_chain[*] wt_delay[*] wt_gain[*] wt_phase wt_valid}]
+set_input_delay 0 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring.u_registers.capture_offset[7]$_SDFFE_PN0P_/CLK}] [get_ports {ring_in_data[*] ring_in_valid scan_ring_in}]
+set_input_delay 5000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring.u_registers.capture_offset[7]$_SDFFE_PN0P_/CLK}] [get_ports {ring_in_data[*] ring_in_valid scan_ring_in}]
+set_input_delay 0 -clock [get_clocks {clk_ring}] -add_delay -reference_pin [get_pins {u_ring.u_registers.capture_offset[7]$_SDFFE_PN0P_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0 -clock [get_clocks {clk_scan}] -add_delay -reference_pin [get_pins {u_capture.snapshot_data[267]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
+set_input_delay 0 -clock [get_clocks {clk_scan}] -min -add_delay -reference_pin [get_pins {u_capture.snapshot_data[267]$_DFFE_PP_/CLK}] [get_ports {scan_en scan_in[*] slot_strobe tap_grp[*] tap_iq[*] tap_valid}]
+set_input_delay 5000 -clock [get_clocks {clk_scan}] -max -add_delay -reference_pin [get_pins {u_capture.snapshot_data[267]$_DFFE_PP_/CLK}] [get_ports {scan_en scan_in[*] slot_strobe tap_grp[*] tap_iq[*] tap_valid}]
+set_output_delay 0 -clock [get_clocks {clk_ring}] -min -add_delay -reference_pin [get_pins {u_ring.u_registers.capture_offset[7]$_SDFFE_PN0P_/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_ring_out}]
+set_output_delay 5000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_ring.u_registers.capture_offset[7]$_SDFFE_PN0P_/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_ring_out}]
+set_output_delay 0 -clock [get_clocks {clk_scan}] -min -add_delay -reference_pin [get_pins {u_capture.snapshot_data[267]$_DFFE_PP_/CLK}] [get_ports {scan_out[*] tap_phase wt_angle[*] wt_chain[*] wt_delay[*] wt_gain[*] wt_phase wt_valid}]
+set_output_delay 5000 -clock [get_clocks {clk_scan}] -max -add_delay -reference_pin [get_pins {u_capture.snapshot_data[267]$_DFFE_PP_/CLK}] [get_ports {scan_out[*] tap_phase wt_angle[*] wt_chain[*] wt_delay[*] wt_gain[*] wt_phase wt_valid}]
 
 # ----------------------------------------------------------------------------
 # Exceptions
