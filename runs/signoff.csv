@@ -6,16 +6,16 @@ rcal,bench_cycles,160564
 rcal,bench_lanes,3
 rcal,bench_workload_blocks,8
 rcal,bench_workload_cycles,157860
-rcal,cell_area_um2,11566.2
-rcal,core_area_um2,28248.9
-rcal,die_area_um2,28994.7
-rcal,excepted_endpoints,11564
+rcal,cell_area_um2,8666.16
+rcal,core_area_um2,23661.2
+rcal,die_area_um2,24344.1
+rcal,excepted_endpoints,7770
 rcal,exceptions,10
-rcal,hold_slack_ns,0.008094
+rcal,hold_slack_ns,0.001522
 rcal,max_delays_ns,2.5
 rcal,period_ns,1.01725
-rcal,power_mw,53.3052
-rcal,setup_slack_ns,0.023192
-rcal,synth_cells,82401
-rcal,timed_endpoints,33876
-rcal,wire_length_um,383516
+rcal,power_mw,51.0931
+rcal,setup_slack_ns,0.026673
+rcal,synth_cells,62292
+rcal,timed_endpoints,22654
+rcal,wire_length_um,290140

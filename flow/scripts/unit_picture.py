@@ -23,6 +23,7 @@ UNITS = [
     ("estimator", "estimator",                       "#9467bd"),
     ("ring",      "ring and configuration",          "#e377c2"),
     ("clocking",  "clock divider and root",          "#000000"),
+    ("spare",     "spare cells",                     "#ff0000"),
     ("tree",      "clock tree, no unit",             "#7f7f7f"),
     ("shared",    "shared by units, no unit",        "#c7c7c7"),
 ]
@@ -33,6 +34,8 @@ PREFIXES = [
     (r"u_array\.g_lane\[(\d)\]", "lane"),
     (r"u_array\.",              "array"),
     (r"u_engine\.",             "engine"),
+    (r"u_results\.",            "engine"),
+    (r"spare_",                 "spare"),
     (r"u_estimator\.",          "estimator"),
     (r"u_ring\.",               "ring"),
     (r"u_core_config\.",        "ring"),
@@ -136,6 +139,8 @@ def macro_label(name):
     if lane:
         return f"RF {lane.group(1)}"
     slice_ = re.match(r"u_buffer\.g_slice\[(\d)\]", name)
+    if name.startswith("u_results."):
+        return "RES"
     return f"SRAM {slice_.group(1)}" if slice_ else name
 
 
@@ -185,7 +190,7 @@ def draw(table_file, png_file, width):
     x = die.left + column_width
     y = die.bottom - 8.0 - (rows - 1) * pitch
     top.shapes(outline).insert(db.DBox(x, y - 2.5, x + 5.0, y + 2.5))
-    entry = db.DText("macro (SRAM capture, RF lane register file)", db.DTrans(db.DVector(x + 7.0, y)))
+    entry = db.DText("macro (SRAM, RF lane file, RES results)", db.DTrans(db.DVector(x + 7.0, y)))
     entry.valign = db.VAlign.VAlignCenter
     top.shapes(labels).insert(entry)
 
