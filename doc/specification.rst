@@ -479,17 +479,19 @@ the weight port on the east, the ring, ``clk_ring``, ``ring_rst_n`` and the
 ring scan pins on the north, and ``clk_ref``, ``rst_n``, ``slot_strobe``,
 ``scan_en`` and the core scan pins on the south, in chain order.
 
-The placement of the final database of run route-7 after eco-5 is shown in
+The placement of the final database of run route-9 after eco-6 is shown in
 the following figure, with every standard cell coloured by the unit that it
-serves. The tap capture flops hold the west edge and the capture buffer
-logic lies beside its SRAMs. The lane logic and the slot registers that feed
-it fill the west centre between the SRAM rows, the engine spans the centre
-and the north-east, and the estimator lies in the east band.
+serves and the spare groups in red. The tap capture flops hold the west
+edge and the capture buffer logic lies beside its SRAMs. The lane logic and
+the array's window fill the west centre between the SRAM rows, each lane
+near its register file, the engine spans the centre between the lane files
+and the result file, and the estimator lies in the east band beside the
+result file and the weight pins.
 
 .. figure:: ../runs/units.png
    :width: 100%
 
-   Standard cells by unit, final database of route-7 after eco-5
+   Standard cells by unit, final database of route-9 after eco-6
 
 7.3 Power grid
 --------------
@@ -540,8 +542,8 @@ and connects them in the metal layers.
 8 Clock trees
 =============
 
-The divider and its two clock gates are placed at the centre of the core
-(x = 103 to 138 um, y = 69 to 89 um in route-7), among their loads, and
+The divider and its two clock gates are placed near the centre of the core,
+among their loads, and
 the clk_ref net runs to them from the south pin ahead of the first tree
 buffer. Three trees are built, for clk_ref, clk_half and clk_quarter,
 and clk_ring has its own. The clock gates of the capture SRAMs and the lane

@@ -53,6 +53,18 @@ release run (rc1)    e0b648b     3      sign-off         +23.19 ps      --      
 route-8 (detailed)   5bb15d4     3      detailed route   --             --        --          0      0                 15,891
 signoff-5            ef2c057     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
 release run (1.0)    d72b1d4     3      sign-off         +23.19 ps      --        +8.09 ps    0      --                11,566 (cells)
+place-r10            d72b1d4     3      placement        --             --        --          --     --                power by unit only
+synth-area-a         90b38fa     3      synthesis        --             --        --          --     --                65,122 cells
+synth-area-b         c272360     3      synthesis        --             --        --          --     --                63,270 cells
+synth-area-c         0904113     3      synthesis        --             --        --          --     --                62,292 cells
+trial-1 (global)     0904113     3      global route     -6.70 ps       -6.7      --          --     0                 13,095
+place-6              06f567e     3      placement        -0.20 ps       -0.2      --          --     --                12,837 (placed)
+cts-8                06f567e     3      clock tree       +5.03 ps       0         +9.87 ps    --     --                13,221
+route-9 (global)     06f567e     3      global route     -0.48 ps       -0.5      --          --     0                 13,228
+route-9 (detailed)   06f567e     3      detailed route   +26.67 ps      0         -39.17 ps   0      0                 13,228
+eco-6                06f567e     3      GDS              +26.67 ps      0         +1.52 ps    0      --                --
+signoff-6            1fb7aec     3      sign-off         +26.67 ps      --        +1.52 ps    0      --                8,666 (cells)
+release run (1.1)    4d3c8e5     3      sign-off         +26.67 ps      --        +1.52 ps    0      --                8,666 (cells)
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -70,10 +82,20 @@ after a stopped run (``reset-entry.rst``); its routed database is identical
 to route-7's, so eco-5's final database stands. signoff-5 and the release
 run of release 1.0 on that build ended in SIGNOFF PASS.
 
+place-r10 took the netlist of release 1.0 to placement again, only for its
+power by unit (``area-power.rst``). synth-area-a to -c are the three steps
+of the area recovery. trial-1 ran the new netlist through global route
+without spare cells, in a folder of its own. place-6 to eco-6 are one
+build from an empty folder with the spare cells; the figures of
+route-9 (detailed) are those of the ECO's first timing, before any repair
+(hold is the lower of the two modes at FF). Hold of eco-6 is the final one at FF in
+both modes. signoff-6 and the release run of release 1.1 on that build
+ended in SIGNOFF PASS.
+
 2 Records
 =========
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
 ``mutants.rst``, ``scan-shift.rst``, ``cts.rst``, ``route.rst``,
-``crossings.rst``, ``eco.rst``, ``signoff.rst``, ``reset-entry.rst`` and
-``own-checks-bad-inputs.rst`` in this folder.
+``crossings.rst``, ``eco.rst``, ``signoff.rst``, ``reset-entry.rst``,
+``area-power.rst`` and ``own-checks-bad-inputs.rst`` in this folder.

@@ -37,7 +37,13 @@ in the sign-off power check of signoff-5, so the table gives each unit's
 share of the logic's power, not its whole power. Propagated clocks on the
 untreed nets would read 53.4 mW, because every flip-flop then sees an
 11 ns clock slew, far outside the Liberty tables, so that reading was not
-used.
+used. The figures were made with these commands (``LIB`` being the kit's
+NLDM folder)::
+
+    scripts/unit_power.sh build/r10/place.odb build/r10_power
+    python3 scripts/area_breakdown.py build/r10/1_synth.v \
+      --libs "$LIB/asap7sc7p5t_*_[LS]*VT_SS_nldm_*.lib*" "$LIB/fake*.lib" \
+      --power build/r10_power/instances.txt
 
 2 Units
 =======
@@ -208,3 +214,62 @@ Considered and not planned
   nine of the plan, and the state must be cleared by reset.
 * Three-product multipliers in the lanes. The lanes' multiply stage is one
   clk_ref cycle, and the pre-adders would sit on that path.
+
+6 Results
+=========
+
+The three changes were made one at a time, each with the bench on RTL
+passing all ten runs with the same figures (absorb 14,344 cycles, block
+period 18,673 cycles). The synthesized cell counts are given in the
+following table.
+
+================================  ===========  ========  =================
+Step                              Cells        Saved     Expected
+================================  ===========  ========  =================
+release 1.0                       82,401       --        --
+A, result file                    65,122       17,279    about 15,000
+B, narrow product store           63,270        1,852    about 1,800
+C, three-product multiply         62,292          978    about 1,000
+================================  ===========  ========  =================
+
+The following table gives the units of the new netlist (``0904113``) by
+the same method, with power on its placed database (run place-6), ideal
+clocks and placement parasitics as in section 2. Spare cells are not in
+the synthesized netlist.
+
+==========================  ======  ======  =========  ========  ==================
+Unit                        Cells   Flops   Area um2   Power mW  Release 1.0 cells
+==========================  ======  ======  =========  ========  ==================
+power-iteration engine      17,134   1,788    2,152.9     2.027  29,500
+estimator                   10,517   1,635    1,359.6     0.497  16,584
+tap capture                  6,977     791      898.3     0.286   7,067
+correlation lanes 0 to 2    18,518     951    2,827.9    11.613  18,562
+correlation array control    3,412   1,026      512.1     1.212   3,412
+capture buffer               1,119     338    3,614.3     1.389   1,119
+result file                      4       2      229.9     0.142  --
+others and shared            4,620     519      460.0     0.756   6,165
+total                       62,301   7,050   12,054.9    17.924  82,409
+==========================  ======  ======  =========  ========  ==================
+
+At ideal clocks the logic's power fell from 19.93 to 19.6 mW (with the
+placement buffers). The removed registers account for most of it. The
+three-product multiply did not save power: its three products draw
+1.16 mW against 1.09 mW for the four, since the pre-adders add switching
+ahead of the multipliers. The routed figure of the sign-off power check,
+which carries the clock trees, fell from 53.31 mW (signoff-5) to
+51.09 mW (signoff-6). Of the 51.09 mW, 32.52 mW is the macros' own
+Liberty power, which the three changes do not reduce (the result file
+adds 0.14 mW at the workload). The logic, the flip-flops and the clock
+trees draw 18.57 mW. Release 1.0's split between macros and logic was not
+recorded, so the logic's share of the 2.22 mW saved is not known.
+
+The best figure is 62,292 cells, 25% above the estimate of about 50,000.
+What remains is the function's own logic. The lanes (18,518 cells) are
+fixed by the architecture's one-cycle accumulate loop and by throughput.
+In the engine the three multipliers (7,757 cells), the vector ring the
+iteration needs (576 flip-flops) and the narrowed product store (656)
+remain. In the estimator the CORDIC, the divider and the smoothing state
+(855 flip-flops, which reset must clear) remain. The cuts of section 5
+that were not planned would save about 1,200 cells (vector selection,
+moving the weight writes) and about 3,500 (smoothing state, a tenth
+macro), and each would change the weight timing or the memory plan.

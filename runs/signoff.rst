@@ -385,3 +385,42 @@ Two more draws of DRC windows on eco-5's GDS (``signoff run
 signoff/rcal.toml --only drc --seed N``, N = 2 and 3, each 59 of 294
 windows) passed as well: 3 of 3 items each, with 38,092 and 37,394 markers
 in the rules that stock blocks break too.
+
+signoff-6 and the release run of release 1.1
+=============================================
+
+signoff-6 is ``make FLOW_THREADS=4 THREADS=8 JOBS=12 SIGNOFF_FLAGS=--record
+signoff`` at commit 1fb7aec, on the build of place-6 to eco-6, which began
+in an empty folder. Every own check passed (clock report, SLVT share, port
+timing, floorplan, final scan shift, four-state reset, reset mutant, reset
+states, hand-off with its check), and the sign-off run ended in **SIGNOFF
+PASS** with 29 checks passed. It wrote 20 figures to ``runs/signoff.csv``.
+The own checks, the hand-off check and the sign-off run took 21 minutes.
+The figures beside those of signoff-5 are given in the following table.
+
+===========================  =============  =============
+Figure                       signoff-5      signoff-6
+===========================  =============  =============
+Cells after synthesis        82,401         62,292
+Cells placed                 85,022         64,743
+Cell area                    11,566 um2     8,666 um2
+Die                          28,995 um2     24,344 um2
+Setup slack                  +23.19 ps      +26.67 ps
+Hold slack                   +8.09 ps       +1.52 ps
+Clock skew                   78.1 ps        66.8 ps
+Power                        53.31 mW       51.09 mW
+IR drop                      1.28%          1.04% (VDD)
+Wire length                  383,516 um     290,140 um
+===========================  =============  =============
+
+The release run is ``signoff run signoff/rcal.toml --release -j 12 --out
+build/signoff/release`` at commit 4d3c8e5, which holds signoff-6's record
+and the rebuilt hand-off views. It took 11 minutes and ended in SIGNOFF
+PASS, so 4d3c8e5 is release 1.1.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  gatesim      20 of 20 items passed, 379 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rcal: 30 passed; not applicable: frozen, antenna, levels, faults
