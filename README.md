@@ -76,7 +76,7 @@ signoff-5 and route-7 with eco-5.
 | Static IR drop | 3% per rail | VSS 1.28%, VDD 0.69% | VDD 1.04% (7.3 mV), VSS 0.77% (5.4 mV) | closed |
 | DRC, LVS, antennas | no marker | 0 judged, LVS passes | 0 judged (30,769 stock markers), LVS passes, no antenna violation | closed |
 | Detailed routing | no violation | 0 | 0 after route-9; the ECO routes clean | closed |
-| CI time | about 20 minutes | 14.1 min at `259d333` | not measured again for release 1.1 | open: not rerun |
+| CI time | about 20 minutes | 14.1 min at `259d333` | 9.0 min from a fresh clone with an empty HOME at `b91cfa6` | closed |
 
 Open items of the sign-off command stand in `signoff/pending`, which is
 empty. Every own check was seen to fail on a bad input
@@ -150,7 +150,6 @@ clocks; the mean insertions lie within 37.7 ps at SS and 21.0 ps at FF
 - The unit power script (`scripts/unit_power.sh`) leaves the macros' output
   buses unannotated (512 pins), so their switching reads 0, and it needs
   Verilator's `-fno-gate` to trace the netlist.
-- CI was not run again from a fresh clone for release 1.1.
 
 ## Releases
 
@@ -179,7 +178,6 @@ Open, with its figure and reason:
 |---|---|---|
 | Cell count | 62,292 | 25% above the plan's estimate of about 50,000 (limit 100,000); further cuts would change the weight timing or add a tenth macro |
 | SRAM and register-file views | typical only | the kit's fake macros; every figure that depends on them is an estimate |
-| CI time | not measured | CI was not rehearsed from a fresh clone for release 1.1 |
 
 ### Release 1.0
 
@@ -247,7 +245,7 @@ sign-off command, the four-state reset check, the reset-entry checks
 placement with the floorplan and scan check, the scan shift simulation and
 `signoff run --early` on the placed database. The function checks and the
 flow run side by side (three make jobs). A run from a fresh clone with an
-empty HOME took 14.1 minutes at `259d333` (release 1.0). `build/` holds every output and can be a link to a
+empty HOME took 9.0 minutes at `b91cfa6` (14.1 minutes at `259d333` for release 1.0). `build/` holds every output and can be a link to a
 cache folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
