@@ -7,6 +7,7 @@ module core_config
 (
   input  logic    clk,
   input  logic    rst,
+  input  logic    rst_ref,
 
   input  config_t transfer,
   input  logic    config_request,
@@ -81,11 +82,12 @@ module core_config
     end
   end
 
-  // The snapshot has no reset. The ring side may be copying it when a core
-  // reset arrives, and a reset value would then change it under the copy.
-  // It is written only on a request edge, after which the ring side copies it.
+  // The snapshot has no reset, so the ring side keeps the last values through
+  // a core reset. The clk_ref and clk_half counters clear before this domain
+  // takes its reset, so the load is also held off while the clk_ref reset is
+  // asserted. That reset is a clk_ref register and is timed into clk_quarter.
   always_ff @(posedge clk) begin
-    if (status_load && !rst) begin
+    if (status_load && !rst && !rst_ref) begin
       status_snapshot <= live_status;
     end
   end

@@ -120,6 +120,7 @@ module rcal
   core_config u_core_config (
     .clk               (clk_quarter),
     .rst               (rst_quarter),
+    .rst_ref           (rst_ref),
     .transfer          (ring_transfer),
     .config_request    (config_request),
     .config_acknowledge(config_acknowledge),
