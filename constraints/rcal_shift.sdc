@@ -14,9 +14,11 @@ set_clock_uncertainty -hold  8   [get_clocks clk_scan]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: scan multiplexers select SI, the divider holds, and every clock
-# gate is open through its test enable, so all core flops shift on clk_scan
-set_case_analysis 1 [get_ports scan_en]
+# scan_en carries no case analysis here. The tester holds it at 1 through a
+# shift, which selects SI, holds the divider and opens every clock gate, and
+# it changes between shifts. Left free, it is timed against its budget below
+# to the SE pins, the clock gates' test enables and the divider, and every
+# gate passes clk_scan with its enable unknown.
 
 # ----------------------------------------------------------------------------
 # Register ring

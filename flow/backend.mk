@@ -60,12 +60,12 @@ STAGE_SETTINGS = THREADS=$(THREADS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(H
                  SLOW_LIBS=$(SLOW_LIBS) FAST_LIBS=$(FAST_LIBS) FLOW_DONT_USE=$(FLOW_DONT_USE)
 
 CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/hold.tcl $(BACKEND_SCRIPTS)/corners.tcl \
-                $(BACKEND_SCRIPTS)/icg_libs.tcl $(wildcard constraints/*.sdc)
+                $(wildcard constraints/*.sdc)
 GROUTE_INPUTS = $(FLOW_DIR)/cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC)
 ROUTE_INPUTS  = $(FLOW_DIR)/groute.odb $(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_checks.tcl
 FINISH_INPUTS = $(FLOW_DIR)/eco.odb $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/stream.tcl $(BACKEND_SCRIPTS)/picture.py $(wildcard constraints/*.sdc)
 ECO_INPUTS    = $(FLOW_DIR)/route.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_pin_wires.py $(BACKEND_SCRIPTS)/route_checks.tcl $(BACKEND_SCRIPTS)/corners.tcl \
-                $(BACKEND_SCRIPTS)/icg_libs.tcl $(wildcard constraints/*.sdc)
+                $(wildcard constraints/*.sdc)
 VIEWS_INPUTS  = $(FLOW_DIR)/final.odb $(BACKEND_SCRIPTS)/finish.tcl $(FLOW_SDC)
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
@@ -125,7 +125,7 @@ $(FLOW_DIR)/final_%.sdc: $(FLOW_DIR)/final.odb
 
 # Timing summary, one session a mode and corner (see finish.tcl)
 define summary_rule
-$(FLOW_DIR)/reports/final_summary_$(1)_$(2).rpt: $(FLOW_DIR)/final.odb $(BACKEND_SCRIPTS)/icg_libs.tcl
+$(FLOW_DIR)/reports/final_summary_$(1)_$(2).rpt: $(FLOW_DIR)/final.odb
 	SDC_MODE=$(1) SDC_FILE=$$(lastword $$(subst =, ,$$(filter $(1)=%,$$(MODE_SDCS)))) SUMMARY_CORNER=$(2) FINISH_STEP=summary \
 	  $$(RUN_OPENROAD) $$(BACKEND_SCRIPTS)/finish.tcl > $$(FLOW_DIR)/logs/summary_$(1)_$(2).log 2>&1 || { tail -40 $$(FLOW_DIR)/logs/summary_$(1)_$(2).log; exit 1; }
 endef

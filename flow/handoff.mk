@@ -8,9 +8,6 @@
 HANDOFF_DIR       ?= $(FLOW_DIR)/handoff
 HANDOFF_SCRIPTS    = flow/scripts
 STA               ?= sta
-# Modes whose constraints sta writes again with the clock gates' SE held at 0
-# (see handoff_sdc_write.tcl)
-HANDOFF_ICG_MODES ?= shift
 HANDOFF_WORK      ?= $(FLOW_DIR)/handoff_work
 HANDOFF_LOGS      ?= $(FLOW_DIR)/logs
 
@@ -67,32 +64,17 @@ $(HANDOFF_DIR)/rcal_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_S
 # bare sta session with the SS Liberty as installed and the final netlist.
 # The file takes its place only once check_setup is clean.
 mode_constraints = $(lastword $(subst =, ,$(filter $(1)=%,$(MODE_SDCS))))
-handoff_input    = $(if $(filter $(1),$(HANDOFF_ICG_MODES)),$(HANDOFF_WORK)/written_$(1).sdc,$(FLOW_DIR)/final_$(1).sdc)
-handoff_writer   = $(if $(filter $(1),$(HANDOFF_ICG_MODES)),-writer $(HANDOFF_SCRIPTS)/handoff_sdc_write.tcl)
 
 $(HANDOFF_DIR)/rcal_%.sdc: $(FLOW_DIR)/final_%.sdc $(FLOW_DIR)/final.odb \
                            $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(HANDOFF_SCRIPTS)/handoff_sdc_check.tcl
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_WORK)
-	tclsh $(HANDOFF_SCRIPTS)/handoff_sdc.tcl -mode $* -constraints $(call mode_constraints,$*) $(call handoff_writer,$*) \
-	  -input $(call handoff_input,$*) -netlist $(FLOW_DIR)/final.v -output $(HANDOFF_WORK)/rcal_$*.sdc
+	tclsh $(HANDOFF_SCRIPTS)/handoff_sdc.tcl -mode $* -constraints $(call mode_constraints,$*) \
+	  -input $(FLOW_DIR)/final_$*.sdc -netlist $(FLOW_DIR)/final.v -output $(HANDOFF_WORK)/rcal_$*.sdc
 	HANDOFF_SDC=$(HANDOFF_WORK)/rcal_$*.sdc HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_NETLIST=$(FLOW_DIR)/final.v HANDOFF_DESIGN=rcal \
 	  $(STA) -no_init -no_splash -exit $(HANDOFF_SCRIPTS)/handoff_sdc_check.tcl > $(HANDOFF_LOGS)/handoff_sdc_$*.log 2>&1 \
 	  || { grep -v '^\(create\|set\|current\)_\|^#\|^  ' $(HANDOFF_LOGS)/handoff_sdc_$*.log | tail -20; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/handoff_sdc_$*.log
 	mv $(HANDOFF_WORK)/rcal_$*.sdc $@
-
-# The kit's clock gates pass no rising edge in OpenSTA while SE is held at 1,
-# so a mode that holds it is written again in sta with SE held at 0 at every
-# gate. The port budgets then rest on the clock arrivals that the top sees.
-$(HANDOFF_WORK)/written_%.sdc: $(FLOW_DIR)/final.odb $(HANDOFF_SCRIPTS)/handoff_sdc_write.tcl $(wildcard constraints/*.sdc)
-	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
-	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_NETLIST=$(FLOW_DIR)/final.v HANDOFF_SPEF=$(FLOW_DIR)/final.spef HANDOFF_DESIGN=rcal \
-	  HANDOFF_CONSTRAINTS=$(call mode_constraints,$*) HANDOFF_WRITTEN=$@ \
-	  $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_SCRIPTS)/handoff_sdc_write.tcl > $(HANDOFF_LOGS)/handoff_sdc_write_$*.log 2>&1 \
-	  || { grep -v '^Warning 1521' $(HANDOFF_LOGS)/handoff_sdc_write_$*.log | tail -20; exit 1; }
-	@tail -1 $(HANDOFF_LOGS)/handoff_sdc_write_$*.log
-
-$(foreach mode,$(HANDOFF_ICG_MODES),$(eval $(HANDOFF_DIR)/rcal_$(mode).sdc: $(HANDOFF_WORK)/written_$(mode).sdc))
 
 # ----------------------------------------------------------------------------
 # Manifest

@@ -18,15 +18,12 @@ set skew_domains {clk_ref clk_half clk_quarter clk_ring}
 # Latency of a sink is midway between its early and late clock arrival, as
 # sign-off takes it for port budgets. Registers and macro clock pins count,
 # clock gates do not. A sink without exactly one clock or without a finite
-# arrival is returned as unmeasured, with the reason. The clock gates are read
-# with unconditional clock arcs (icg_libs.tcl), because in mode shift the
-# kit's condition stops every rising edge at the gate.
+# arrival is returned as unmeasured, with the reason.
 if {[info commands ord::get_db] ne ""} {
   suppress_message STA 1111
   suppress_message STA 1140
   suppress_message STA 1212
-  source [file join [file dirname [info script]] .. flow scripts icg_libs.tcl]
-  foreach lib [icg_open_libs $::env(CLOCK_REPORT_LIBS) $::env(CLOCK_REPORT_OUT).liberty] { read_liberty $lib }
+  foreach lib $::env(CLOCK_REPORT_LIBS) { read_liberty $lib }
   read_db $::env(CLOCK_REPORT_ODB)
   source [file join [file dirname [info script]] parasitics.tcl]
   load_parasitics $::env(CLOCK_REPORT_SPEF) $::env(PLATFORM_DIR)
@@ -125,13 +122,12 @@ dict for {mode sdc} $sdc_files {
     if {[catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] 2>@1} log] || ![file exists $out]} {
       puts [join [lrange [split $log \n] end-20 end] \n]
       puts "clock_report: the $mode $corner session failed"
-      file delete -force $out.liberty
       exit 1
     }
     set stream [open $out]
     dict set measured $mode $corner [read $stream]
     close $stream
-    file delete -force $out $out.liberty
+    file delete -force $out
   }
 }
 

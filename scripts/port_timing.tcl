@@ -18,6 +18,7 @@ set mode_groups [dict create \
     scan_ring_out {scan_ring_out}] \
   shift [dict create \
     scan_in       {scan_in*} \
+    scan_en       {scan_en} \
     scan_out      {scan_out*} \
     scan_ring_in  {scan_ring_in} \
     scan_ring_out {scan_ring_out}]]
@@ -98,11 +99,7 @@ if {[info commands ord::get_db] ne ""} {
   suppress_message STA 1111
   suppress_message STA 1140
   suppress_message STA 1212
-  # The clock gates' clock arcs are made unconditional, as the flow reads
-  # them (icg_libs.tcl), since in mode shift no clock edge passes the kit's
-  # gates and the chain ends would go untimed
-  source [file join [file dirname [info script]] .. flow scripts icg_libs.tcl]
-  foreach lib [icg_open_libs $::env(PORT_TIMING_LIBS) $::env(PORT_TIMING_OUT).liberty] { read_liberty $lib }
+  foreach lib $::env(PORT_TIMING_LIBS) { read_liberty $lib }
   read_db $::env(PORT_TIMING_ODB)
   source [file join [file dirname [info script]] parasitics.tcl]
   load_parasitics $::env(PORT_TIMING_SPEF) $::env(PLATFORM_DIR)
@@ -258,7 +255,7 @@ foreach corner $corners {
   set ::env(PORT_TIMING_GROUPS) $groups
   set ::env(PLATFORM_DIR)       $platform_dir
   set failed [catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] 2>@1} log]
-  file delete -force $out.liberty $out.sdc
+  file delete -force $out.sdc
   if {$failed || ![file exists $out]} {
     puts [join [lrange [split $log \n] end-20 end] \n]
     puts "port_timing: the $corner session failed"

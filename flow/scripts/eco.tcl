@@ -40,8 +40,7 @@ if {$step eq "swap"} {
   suppress_message STA 1140
   suppress_message STA 1212
   define_corners fast
-  source flow/scripts/icg_libs.tcl
-  foreach lib [icg_open_libs $::env(FAST_LIBS) $flow_dir/liberty] { read_liberty -corner fast $lib }
+  foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
   read_db $::env(ECO_INPUT)
   set corners {fast}
   set eco_sdc $::env(ECO_SDC)

@@ -88,8 +88,7 @@ if {$step eq "summary"} {
   set corner $::env(SUMMARY_CORNER)
   set mode $::env(SDC_MODE)
   set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-  source flow/scripts/icg_libs.tcl
-  foreach lib [icg_open_libs $libs $flow_dir/liberty/$corner] { read_liberty $lib }
+  foreach lib $libs { read_liberty $lib }
   read_db $flow_dir/final.odb
   read_spef $flow_dir/final.spef
   set ::clock_tree_built 1

@@ -19,7 +19,7 @@ GENERATORS = {
     "rcal_physical_only.txt": "flow/scripts/handoff_netlist.tcl",
     "rcal.spef":              "flow/scripts/finish.tcl (step layout, extract_parasitics), copied from final.spef",
     "rcal_func.sdc":          "flow/scripts/handoff_sdc.tcl from final_func.sdc, checked by flow/scripts/handoff_sdc_check.tcl",
-    "rcal_shift.sdc":         "flow/scripts/handoff_sdc.tcl from flow/scripts/handoff_sdc_write.tcl (SE held at 0), checked by flow/scripts/handoff_sdc_check.tcl",
+    "rcal_shift.sdc":         "flow/scripts/handoff_sdc.tcl from final_shift.sdc, checked by flow/scripts/handoff_sdc_check.tcl",
 }
 MANIFEST = "MANIFEST"
 

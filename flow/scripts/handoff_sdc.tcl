@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Arguments
 # ----------------------------------------------------------------------------
-set usage "usage: tclsh flow/scripts/handoff_sdc.tcl -mode MODE -constraints SDC -input WRITTEN_SDC -netlist VERILOG -output SDC ?-writer SCRIPT?"
+set usage "usage: tclsh flow/scripts/handoff_sdc.tcl -mode MODE -constraints SDC -input WRITTEN_SDC -netlist VERILOG -output SDC"
 if {[llength $argv] % 2} { error $usage }
 set writer "flow/scripts/finish.tcl (step sdc)"
 foreach {option value} $argv {
@@ -15,7 +15,6 @@ foreach {option value} $argv {
     -input       { set input $value }
     -netlist     { set netlist $value }
     -output      { set output $value }
-    -writer      { set writer $value }
     default      { error $usage }
   }
 }
@@ -165,7 +164,6 @@ set reasons {
   {^set_false_path -hold -from \[get_clocks} "No common clock across the ring crossings, so no hold check"
   {^set_max_delay .*-from (\[list )?\[get_ports} "Asynchronous resets into their synchronizers, bounded in place of the setup check"
   {^set_false_path -to \[get_pins \*/SI\]$}  "Scan data inputs carry no path while scan_en is held at 0"
-  {^set_case_analysis 0 \[get_pins \{[^\}]+/SE\}\]$} "OpenSTA passes no rising edge through a kit clock gate while SE is 1, so SE is held at 0. With the enables unknown, every gate still passes both edges"
 }
 
 set sink [open $output w]

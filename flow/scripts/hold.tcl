@@ -9,9 +9,7 @@
 # sees only the corner it judges, as sign-off does.
 # HOLD_SDC, when set, names the mode's constraints for a hold session (mode
 # shift; default FLOW_SDC), and HOLD_TAG names its reports (default the
-# corner). A mode other than FLOW_SDC's reads the sequential Liberty through
-# icg_libs.tcl, since in mode shift the kit's clock gates would otherwise pass
-# no clock and leave the divided domains untimed.
+# corner).
 set_thread_count $::env(THREADS)
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
@@ -25,10 +23,6 @@ set corner [expr {$step eq "hold" ? "fast" : "slow"}]
 set hold_sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : $::env(FLOW_SDC)}]
 set tag [expr {[info exists ::env(HOLD_TAG)] ? $::env(HOLD_TAG) : $corner}]
 set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
-if {$hold_sdc ne $::env(FLOW_SDC)} {
-  source flow/scripts/icg_libs.tcl
-  set libs [icg_open_libs $libs $flow_dir/liberty]
-}
 foreach lib $libs { read_liberty $lib }
 read_db $::env(HOLD_INPUT)
 
