@@ -66,7 +66,8 @@
       "+test=reset_phases",
       "+test=reset_traffic",
       "+test=spacing",
-      "+test=reset_entry"
+      "+test=reset_entry",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/specification.rst",

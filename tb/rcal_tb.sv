@@ -27,6 +27,8 @@ module rcal_tb;
   localparam logic [7:0] CMD_FLIT         = 8'h0E;
   localparam logic [7:0] CMD_ENTRY        = 8'h0F;
   localparam logic [7:0] CMD_ENTRY_END    = 8'h10;
+  localparam logic [7:0] CMD_BEATS        = 8'h11;
+  localparam logic [7:0] CMD_STATUS_FALL  = 8'h12;
 
   localparam int FLAG_EXTRA_STROBE = 'h01;
   localparam int FLAG_BEAT_ERROR   = 'h02;
@@ -60,12 +62,13 @@ module rcal_tb;
   localparam int ABSORB_MIN    = SNAPSHOTS * LANE_WORDS;
   localparam int ABSORB_MAX    = SNAPSHOTS * LANE_WORDS + 32;
 
-  localparam realtime RING_PERIOD   = 10.0;
-  localparam realtime RING_START    = 3.3331;
-  localparam realtime INPUT_DELAY   = 0.3;
-  localparam realtime RING_DELAY    = 2.0;
-  localparam realtime WATCHDOG_NS   = 3_000_000.0;
-  localparam realtime WAIT_LIMIT_NS = 400_000.0;
+  localparam realtime RING_PERIOD       = 10.0;
+  localparam realtime RING_START        = 3.3331;
+  localparam realtime INPUT_DELAY       = 0.3;
+  localparam realtime RING_DELAY        = 2.0;
+  localparam realtime WATCHDOG_NS       = 3_000_000.0;
+  localparam realtime SWEEP_WATCHDOG_NS = 6_000_000.0;
+  localparam realtime WAIT_LIMIT_NS     = 400_000.0;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -136,9 +139,15 @@ module rcal_tb;
   logic [39:0]              weights [WEIGHT_WORDS];
   int                       weight_total;
   int                       weight_index;
+  int                       status_falls;
+  int                       status_reads;
+  int                       status_falls_failed;
 
   initial begin
     errors = 0;
+    status_falls = 0;
+    status_reads = 0;
+    status_falls_failed = 0;
     ref_cycles = 0;
     weight_total = 0;
     weight_index = 0;
@@ -157,6 +166,9 @@ module rcal_tb;
   endtask
 
   task automatic finish_run();
+    if (status_falls > 0)
+      $display("status through core resets: %0d falls, %0d reads in reset checked, %0d falls failed",
+               status_falls, status_reads, status_falls_failed);
     $display("FIGURE cycles %0d", ref_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -196,8 +208,12 @@ module rcal_tb;
   always @(posedge clk_ref)
     ref_cycles <= ref_cycles + 1;
 
+  // The status_reset run sweeps 120 core resets and needs about 3.1 ms.
   initial begin
-    #(WATCHDOG_NS);
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    #((name == "status_reset") ? SWEEP_WATCHDOG_NS : WATCHDOG_NS);
     fail("watchdog expired");
     finish_run();
   end
@@ -884,6 +900,215 @@ module rcal_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Status copy through a core reset
+  // ---------------------------------------------------------------------------
+  // Values are kept by address from STATUS (0x08) to ABSORB_CYCLES (0x10).
+  // Only bits 1 to 4 of STATUS come from the snapshot, because bit 0 follows
+  // config_valid, which clears in reset.
+  localparam int      STATUS_WORDS      = 9;
+  localparam realtime STATUS_SETTLE_NS  = 250.0;
+  localparam realtime STATUS_REFRESH_NS = 2000.0;
+
+  typedef logic [STATUS_WORDS-1:0][15:0] status_set_t;
+
+  bit          absorb_known;
+  logic [15:0] absorb_first;
+  int          fall_wrong;
+  string       fall_example;
+
+  initial begin
+    absorb_known = 1'b0;
+    absorb_first = '0;
+    fall_wrong = 0;
+    fall_example = "";
+  end
+
+  function automatic string status_name(input int index);
+    case (index)
+      0:       return "STATUS";
+      1:       return "BLOCKS_KEPT";
+      2:       return "BLOCKS_DROPPED";
+      3:       return "BEAT_ERRORS";
+      4:       return "ESTIMATE_ERRORS";
+      5:       return "ESTIMATES";
+      6:       return "POWER_LO";
+      7:       return "POWER_HI";
+      default: return "ABSORB_CYCLES";
+    endcase
+  endfunction
+
+  function automatic logic [15:0] status_mask(input int index);
+    return (index == 0) ? 16'h001E : 16'hFFFF;
+  endfunction
+
+  task automatic note_wrong(input string message);
+    if (fall_wrong == 0)
+      fall_example = message;
+    fall_wrong++;
+  endtask
+
+  task automatic read_status_set(output status_set_t values);
+    for (int i = 0; i < STATUS_WORDS; i++)
+      burst_in[i] = flit(OP_READ, REG_STATUS + 8'(i), 16'h0000);
+    ring_burst(STATUS_WORDS);
+    for (int i = 0; i < STATUS_WORDS; i++) begin
+      if (!burst_valid[i] || burst_out[i][31:16] != {OP_READ, 1'b1, 5'd0, REG_STATUS + 8'(i)})
+        fail($sformatf("ring read %02h: out valid %0d flit %08h", REG_STATUS + 8'(i), burst_valid[i],
+                       burst_out[i]));
+      values[i] = burst_out[i][15:0];
+    end
+  endtask
+
+  // A read of every status register on each clk_ring edge, cycling through
+  // the addresses. A read is judged when the node registers it while rst_n
+  // is still low.
+  task automatic status_reads_in_reset(input status_set_t held);
+    bit         sent;
+    bit         sent_last;
+    bit         low_last;
+    int         index;
+    int         index_last;
+    int         next;
+    logic [7:0] address;
+    sent = 1'b0;
+    index = 0;
+    next = 0;
+    forever begin
+      @(posedge clk_ring);
+      sent_last = sent;
+      index_last = index;
+      low_last = !rst_n;
+      #(RING_DELAY);
+      if (!rst_n) begin
+        index = next;
+        next = (next + 1) % STATUS_WORDS;
+        ring_in_valid = 1'b1;
+        ring_in_data = flit(OP_READ, REG_STATUS + 8'(index), 16'h0000);
+        sent = 1'b1;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        sent = 1'b0;
+      end
+      @(negedge clk_ring);
+      if (sent_last) begin
+        address = REG_STATUS + 8'(index_last);
+        if (!ring_out_valid || ring_out_data[31:16] != {OP_READ, 1'b1, 5'd0, address})
+          fail($sformatf("ring read %02h in a core reset: out valid %0d flit %08h", address, ring_out_valid,
+                         ring_out_data));
+        else if (low_last) begin
+          status_reads++;
+          if (((ring_out_data[15:0] ^ held[index_last]) & status_mask(index_last)) != 0)
+            note_wrong($sformatf("%s read %04h at edge %0d of the reset, %04h before the fall",
+                                 status_name(index_last), ring_out_data[15:0], low_cycles,
+                                 held[index_last]));
+        end
+      end
+      if (rst_n && !sent)
+        break;
+    end
+  endtask
+
+  // Every register of a set reads either its value before the fall or 0.
+  // Within one burst a refresh may separate the two, so an old value after
+  // a cleared one is wrong.
+  task automatic status_after_reset(input status_set_t held);
+    status_set_t now;
+    realtime     start;
+    bit          cleared_seen;
+    bit          all_cleared;
+    bit          is_old;
+    bit          is_clear;
+    start = $realtime;
+    forever begin
+      read_status_set(now);
+      cleared_seen = 1'b0;
+      all_cleared = 1'b1;
+      for (int i = 0; i < STATUS_WORDS; i++) begin
+        is_old = ((now[i] ^ held[i]) & status_mask(i)) == 0;
+        is_clear = (now[i] & status_mask(i)) == 0;
+        if ((!is_old && !is_clear) || (cleared_seen && !is_clear))
+          note_wrong($sformatf("%s read %04h after the reset, expected %04h before the first refresh and 0 after it",
+                               status_name(i), now[i], held[i]));
+        if (is_clear && !is_old)
+          cleared_seen = 1'b1;
+        if (!is_clear)
+          all_cleared = 1'b0;
+      end
+      if (all_cleared)
+        break;
+      if ($realtime - start > STATUS_REFRESH_NS) begin
+        note_wrong($sformatf("status not cleared %0.0f ns after rst_n rises", STATUS_REFRESH_NS));
+        break;
+      end
+    end
+  endtask
+
+  task automatic status_fall(input int offset, input int low_time, input status_set_t expected);
+    status_set_t held;
+    status_set_t again;
+    realtime     start;
+
+    // settled status
+    poll_status(16'h001F, 16'h0001);
+    read_status_set(held);
+    start = $realtime;
+    forever begin
+      #(STATUS_SETTLE_NS);
+      read_status_set(again);
+      if (again == held)
+        break;
+      held = again;
+      if ($realtime - start > WAIT_LIMIT_NS) begin
+        fail("status registers never settled");
+        break;
+      end
+    end
+
+    // last values before the fall
+    for (int i = 0; i < STATUS_WORDS - 1; i++)
+      if (held[i] != expected[i])
+        fail($sformatf("%s read %04h before a core reset, expected %04h", status_name(i), held[i], expected[i]));
+    if (int'(held[8]) < ABSORB_MIN || int'(held[8]) > ABSORB_MAX)
+      fail($sformatf("ABSORB_CYCLES %0d outside %0d to %0d", held[8], ABSORB_MIN, ABSORB_MAX));
+    if (absorb_known && held[8] != absorb_first)
+      fail($sformatf("ABSORB_CYCLES %0d, %0d for the same block before the first fall", held[8], absorb_first));
+    absorb_first = held[8];
+    absorb_known = 1'b1;
+
+    // fall, reads in reset and the first refresh after it
+    @(posedge clk_ref);
+    repeat (offset) @(posedge clk_ref);
+    #(INPUT_DELAY);
+    fall_wrong = 0;
+    fall_example = "";
+    fork
+      core_reset(low_time);
+      begin
+        wait (!rst_n);
+        status_reads_in_reset(held);
+      end
+    join
+    status_after_reset(held);
+    status_falls++;
+    if (trace)
+      $display("%0.3f ns: fall %0d, %0d clk_ref edges after the status reads, %0d wrong reads",
+               $realtime, status_falls, offset, fall_wrong);
+    if (fall_wrong > 0) begin
+      status_falls_failed++;
+      fail($sformatf("core reset %0d clk_ref edges after the status reads: %0d wrong reads, first %s",
+                     offset, fall_wrong, fall_example));
+    end
+  endtask
+
+  task automatic stray_beats(input int count, input logic [31:0] groups);
+    tap_start();
+    for (int k = 0; k < count; k++)
+      send_beat(groups[2*k +: 2], blocks[0][80*int'(groups[2*k +: 2]) +: 80], 1'b0);
+    tap_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Script interpreter
   // ---------------------------------------------------------------------------
   longint measure_cycles;
@@ -925,6 +1150,7 @@ module rcal_tb;
     logic [23:0] a;
     logic [31:0] b;
     logic [15:0] value;
+    status_set_t expected;
     pc = 0;
     forever begin
       op = script[pc][63:56];
@@ -987,6 +1213,16 @@ module rcal_tb;
           join_none
         end
         CMD_ENTRY_END:    wait_entry();
+        CMD_BEATS:        stray_beats(int'(a[7:0]), b);
+        CMD_STATUS_FALL: begin
+          expected = '0;
+          for (int i = 0; i < 4; i++) begin
+            expected[i] = script[pc][63-16*i -: 16];
+            expected[4+i] = script[pc+1][63-16*i -: 16];
+          end
+          pc += 2;
+          status_fall(int'(a[15:0]), int'(b[15:0]), expected);
+        end
         default: begin
           fail($sformatf("unknown script word %016h", script[pc-1]));
           break;

@@ -38,6 +38,8 @@ OP_FIRST_CYCLE = 0x0D
 OP_FLIT = 0x0E
 OP_ENTRY = 0x0F
 OP_ENTRY_END = 0x10
+OP_BEATS = 0x11
+OP_STATUS_FALL = 0x12
 
 FLAG_EXTRA_STROBE = 0x01
 FLAG_BEAT_ERROR = 0x02
@@ -63,6 +65,7 @@ ENTRY_WEIGHT = 1
 
 CORE_RESET_CYCLES = 32
 RING_RESET_CYCLES = 4
+STATUS_RESET_CYCLES = 320
 
 REG = {
     "ID": 0x00, "CONTROL": 0x01, "THRESHOLD_LO": 0x02, "THRESHOLD_HI": 0x03,
@@ -353,6 +356,27 @@ class Run:
         self.command(OP_ENTRY_END)
         self.after_reset(RESET_BOTH)
 
+    def beats(self, groups):
+        """Tap beats outside a capture, which count only as beat errors."""
+        _, errors = rm.assemble([(group, 0) for group in groups])
+        self.beat_errors += errors
+        word = 0
+        for k, group in enumerate(groups):
+            word |= group << (2 * k)
+        self.command(OP_BEATS, len(groups), word)
+
+    def status_fall(self, offset, cycles=STATUS_RESET_CYCLES):
+        """Core reset after the status reads, with the values that must hold through it."""
+        values = [0x0001, self.kept, self.dropped, self.beat_errors, self.estimate_errors,
+                  self.estimates, self.power & 0xFFFF, self.power >> 16]
+        self.command(OP_STATUS_FALL, offset, cycles)
+        for half in (values[:4], values[4:]):
+            word = 0
+            for value in half:
+                word = (word << 16) | (value & 0xFFFF)
+            self.words.append(word)
+        self.after_reset(RESET_CORE)
+
     def schedule(self, which, count, clock):
         self.command(OP_SCHEDULE, which, count | (clock << 8))
 
@@ -630,6 +654,28 @@ def run_reset_entry(run, powers):
     run.check_counters()
 
 
+# Two group-2 beats, each where group 0 is expected. The whole snapshot
+# between them ends the wait for group 0, because the model counts any run of
+# beats during that wait as one error.
+STRAY_GROUPS = [2, 0, 1, 2, 3, 2]
+STATUS_FALLS = 120
+
+
+def run_status_reset(run, powers):
+    # rst_n falls one clk_ref edge later after each set of status reads, so
+    # the falls walk over more than one status refresh.
+    run.ring_write("CONTROL", 1)
+    run.threshold(0)
+    run.ring_write("CAPTURE_OFFSET", 0)
+    run.ring_write("SMOOTH_SHIFT", 0)
+    for offset in range(STATUS_FALLS):
+        run.block(0)
+        run.wait_weights()
+        run.beats(STRAY_GROUPS)
+        assert run.kept == 1 and run.beat_errors == 2 and run.estimates == 1
+        run.status_fall(offset)
+
+
 RUNS = [
     ("workload", lambda run, powers: run_workload(run)),
     ("strobes", run_strobes),
@@ -641,6 +687,7 @@ RUNS = [
     ("reset_traffic", run_reset_traffic),
     ("spacing", run_spacing),
     ("reset_entry", run_reset_entry),
+    ("status_reset", run_status_reset),
 ]
 
 
