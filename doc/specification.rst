@@ -118,7 +118,10 @@ A reset of one domain group alone has the following effect.
   and ``config_valid`` clears. The ring side sees ``config_valid`` low and
   sends the whole configuration again. Slot strobes are discarded until that
   transfer has been loaded into the core, so the first block after a core
-  reset is always taken with the ring's configuration.
+  reset is always taken with the ring's configuration. The status snapshot
+  has no reset and is loaded only while neither the clk_ref nor the
+  clk_quarter reset is asserted, so the clk_ring copy holds the last
+  snapshot taken before edge 3 until the first refresh after the reset.
 * ``ring_rst_n`` alone: the ring registers return to their defaults, and the
   node sends them to the core once the reset ends. A transfer in flight is
   completed by the core side without harm, because the transfer register holds
@@ -169,14 +172,18 @@ reset, so no other weight appears.
 The modes are given in the following table.
 
 ======  ===============  =====================================================
-Mode    Case analysis    Behaviour
+Mode    scan_en          Behaviour
 ======  ===============  =====================================================
-func    scan_en = 0      normal operation, clocks clk_ref, clk_half, clk_quarter, clk_ring
-shift   scan_en = 1      the divider counter holds, both divider gates and every
+func    0                normal operation, clocks clk_ref, clk_half, clk_quarter, clk_ring
+shift   1 during shift   the divider counter holds, both divider gates and every
                          macro clock gate are forced open through their test
                          enable, so every core flip-flop shifts on clk_scan;
                          the ring flip-flops shift on clk_ring
 ======  ===============  =====================================================
+
+The func constraints hold ``scan_en`` at 0 by case analysis. The shift
+constraints leave it free and time it as an input with its 5.0 ns budget on
+clk_scan, to the SE pins, the clock gates' test enables and the divider.
 
 3 Function
 ==========

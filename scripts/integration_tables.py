@@ -30,6 +30,7 @@ PORT_ROWS = {
     "ring_in":       ("ring_in_valid, ring_in_data", "clk_ring", "clk_ring"),
     "ring_out":      ("ring_out_valid, ring_out_data", "clk_ring", "clk_ring"),
     "scan_in":       ("scan_in", "clk_ref", "clk_scan"),
+    "scan_en":       ("scan_en", "clk_ref", "clk_scan"),
     "scan_out":      ("scan_out", "clk_ref", None),
     "scan_ring_in":  ("scan_ring_in", "clk_ring", "clk_ring"),
     "scan_ring_out": ("scan_ring_out", "clk_ring", "clk_ring"),
