@@ -42,6 +42,12 @@ set_input_delay  {*}$ring_side -min 0    [get_ports scan_ring_in]
 set_output_delay {*}$ring_side -max 5000 [get_ports scan_ring_out]
 set_output_delay {*}$ring_side -min 0    [get_ports scan_ring_out]
 
+# scan_en also reaches the ring flops' SE pins, which clk_ring clocks apart
+# from clk_scan. The tester changes scan_en only while clk_ring is held, so
+# a bound of one clk_scan period from the launching edge replaces the setup
+# check there, and the hold check goes with the other ring crossings.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+
 # ----------------------------------------------------------------------------
 # Functional ports
 # ----------------------------------------------------------------------------

@@ -116,8 +116,8 @@ reason = "scan flops are swapped and stitched after placement; the ports exist i
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, each taken through a two-stage synchronizer in every domain"
+modes  = ["func", "shift"]
+reason = "asynchronous reset pins, each taken through a two-stage synchronizer in every domain, in both modes since no mode bypasses the synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
