@@ -61,6 +61,11 @@ scan_out                     clk_scan     output 5.0 ns     shift mode
 scan_ring_in, scan_ring_out  clk_ring     5.0 ns each way   shift mode
 ===========================  ===========  ================  ========================================
 
+``scan_en`` also selects the scan input of the ring flip-flops, which shift on
+clk_ring. The tester changes ``scan_en`` only while clk_ring is held, and
+clk_ring may resume one clk_scan period after the clk_scan edge from which
+the change counts.
+
 The DFE launches a beat on a clk_half edge, which it finds from ``tap_phase``.
 The beamformer takes a weight write on a clk_quarter edge, which it finds from
 ``wt_phase``. While ``rst_n`` is low, both divided clocks run at the clk_ref

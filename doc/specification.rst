@@ -183,7 +183,7 @@ shift   1 during shift   the divider counter holds, both divider gates and every
 
 The func constraints hold ``scan_en`` at 0 by case analysis. The shift
 constraints leave it free and time it as an input with its 5.0 ns budget on
-clk_scan, to the SE pins, the clock gates' test enables and the divider.
+clk_scan, to the core SE pins, the clock gates' test enables and the divider.
 
 3 Function
 ==========
@@ -611,7 +611,10 @@ weight register to pin               clk_quarter             2239 ps less      r
 The configuration and status crossings between clk_ring and clk_quarter
 carry a maximum delay of 2 ns with the latency of both clocks ignored, which
 keeps the held data settled well inside the two-stage synchronizer's
-latency. The reset inputs are bounded at 500 ps to their synchronizers.
+latency. The reset inputs are bounded at 500 ps to their synchronizers. In
+the shift mode ``scan_en`` is bounded at 10 ns, one clk_scan period, to the
+ring flip-flops' SE pins, since the tester changes it only while clk_ring is
+held (Interface, section 2).
 
 The func constraints carry one exception inside a clock, a false path to the
 SI pin of every scan flip-flop. Its proof is the cell's function. A mux-D scan
