@@ -162,6 +162,7 @@ set rule "# [string repeat - 76]"
 set reasons {
   {^set_max_delay .*-from \[get_clocks}     "Register ring crossings, bounded in place of the setup check since the data is held behind a synchronized handshake"
   {^set_false_path -hold -from \[get_clocks} "No common clock across the ring crossings, so no hold check"
+  {^set_max_delay .*-from \[get_ports \{?scan_en\}?\]} "scan_en to the ring flip-flops, bounded at one clk_scan period, since the tester changes it only while clk_ring is held"
   {^set_max_delay .*-from (\[list )?\[get_ports} "Asynchronous resets into their synchronizers, bounded in place of the setup check"
   {^set_false_path -to \[get_pins \*/SI\]$}  "Scan data inputs carry no path while scan_en is held at 0"
 }
