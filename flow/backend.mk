@@ -63,9 +63,10 @@ CTS_INPUTS    = $(FLOW_DIR)/place.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIP
                 $(wildcard constraints/*.sdc)
 GROUTE_INPUTS = $(FLOW_DIR)/cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/corners.tcl $(FLOW_SDC)
 ROUTE_INPUTS  = $(FLOW_DIR)/groute.odb $(BACKEND_SCRIPTS)/droute.tcl $(BACKEND_SCRIPTS)/route_checks.tcl
-FINISH_INPUTS = $(FLOW_DIR)/eco.odb $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/stream.tcl $(BACKEND_SCRIPTS)/picture.py $(wildcard constraints/*.sdc)
+FINISH_INPUTS = $(FLOW_DIR)/eco_pins.odb $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/stream.tcl $(BACKEND_SCRIPTS)/picture.py $(wildcard constraints/*.sdc)
 ECO_INPUTS    = $(FLOW_DIR)/route.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_pin_wires.py $(BACKEND_SCRIPTS)/route_checks.tcl $(BACKEND_SCRIPTS)/corners.tcl \
                 $(wildcard constraints/*.sdc)
+PINS_INPUTS   = $(FLOW_DIR)/eco.odb $(BACKEND_SCRIPTS)/eco_hold_pins.tcl $(BACKEND_SCRIPTS)/route_checks.tcl $(wildcard constraints/*.sdc)
 VIEWS_INPUTS  = $(FLOW_DIR)/final.odb $(BACKEND_SCRIPTS)/finish.tcl $(FLOW_SDC)
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
@@ -73,13 +74,14 @@ $(eval $(call content_stamp,groute,$(GROUTE_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call content_stamp,eco_pins,$(PINS_INPUTS)))
 $(eval $(call content_stamp,views,$(VIEWS_INPUTS)))
 
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: cts groute route finish eco views
+.PHONY: cts groute route finish eco eco_pins views
 
 cts:    $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
@@ -88,6 +90,7 @@ MODE_NAMES = $(foreach mode,$(MODE_SDCS),$(firstword $(subst =, ,$(mode))))
 finish: $(FLOW_DIR)/final.odb $(foreach mode,$(MODE_NAMES),$(FLOW_DIR)/final_$(mode).sdc) \
         $(foreach mode,$(MODE_NAMES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/final_summary_$(mode)_$(corner).rpt))
 eco:    $(FLOW_DIR)/eco.odb
+eco_pins: $(FLOW_DIR)/eco_pins.odb
 views:  $(FLOW_DIR)/views/rcal_slow.lib $(FLOW_DIR)/views/rcal_fast.lib
 
 # Each stage writes its database last, so a failed run leaves no output.
@@ -171,6 +174,23 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call eco_session,hold,func,$(FLOW_SDC),$(FLOW_DIR)/eco_slew.odb,$(FLOW_DIR)/eco_slew.spef,$(FLOW_DIR)/eco_func.odb)
 	$(call eco_extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/eco_func.spef,eco_func_extract)
 	$(call eco_session,hold,shift,$(SHIFT_SDC),$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/eco_func.spef,$(FLOW_DIR)/eco.odb)
+
+# Hold endpoints that the rounds left under 5 ps on the extracted database,
+# found one mode a session, each get a delay cell (see eco_hold_pins.tcl).
+# Arguments of pins_find: mode, SDC.
+define pins_find
+	PINS_STEP=find PINS_MODE=$(1) PINS_SDC=$(2) \
+	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco_hold_pins.tcl > $(FLOW_DIR)/logs/eco_pins_$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_DIR)/logs/eco_pins_$(1).log; exit 1; }
+endef
+
+$(FLOW_DIR)/eco_pins.odb: $(FLOW_DIR)/eco_pins.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call eco_extract,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco.spef,eco_pins_extract)
+	$(call pins_find,func,$(FLOW_SDC))
+	$(call pins_find,shift,$(SHIFT_SDC))
+	PINS_STEP=add PINS_MODES="func shift" \
+	  $(RUN_OPENROAD) $(BACKEND_SCRIPTS)/eco_hold_pins.tcl > $(FLOW_DIR)/logs/eco_pins.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/eco_pins.log; exit 1; }
 
 # One session a corner, so each view holds only its own corner's delays
 $(FLOW_DIR)/views/rcal_%.lib: $(FLOW_DIR)/views.stamp

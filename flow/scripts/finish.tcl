@@ -125,7 +125,7 @@ if {$step eq "sdc"} {
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
-read_db $flow_dir/eco.odb
+read_db $flow_dir/eco_pins.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect
