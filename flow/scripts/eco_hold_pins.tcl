@@ -8,8 +8,10 @@
 # one SRAM data pin (-0.43 ps at FF). This stage times the extracted ECO
 # database at the fast corner alone, one mode a session (PINS_STEP=find,
 # PINS_MODE, PINS_SDC), and then puts a delay cell right ahead of every load
-# pin under the flat-timing allowance of 5 ps, at the pin's driver, and
-# routes only those nets again (PINS_STEP=add).
+# pin under the flat-timing allowance of 5 ps and routes only those nets
+# again (PINS_STEP=add). The cell goes at the pin, so the driver keeps its
+# wire: placed at the driver, it took the wire's load off the driver and
+# added only 0.7 ps.
 set_thread_count $::env(THREADS)
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
@@ -89,8 +91,8 @@ set changed_nets {}
 dict for {name slack} $endpoints {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
-  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} { error "no shape for pin $name" }
   incr index
   insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
