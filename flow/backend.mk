@@ -219,5 +219,6 @@ slvt_share:
 
 port_timing:
 	tclsh scripts/port_timing.tcl -sdc $(FLOW_SDC) -threads $(THREADS) $(CHECK_ODB)
+	tclsh scripts/port_timing.tcl -sdc $(SHIFT_SDC) -mode shift -threads $(THREADS) $(CHECK_ODB)
 
 backend_checks: clock_report slvt_share port_timing
