@@ -65,6 +65,17 @@ route-9 (detailed)   06f567e     3      detailed route   +26.67 ps      0       
 eco-6                06f567e     3      GDS              +26.67 ps      0         +1.52 ps    0      --                --
 signoff-6            1fb7aec     3      sign-off         +26.67 ps      --        +1.52 ps    0      --                8,666 (cells)
 release run (1.1)    4d3c8e5     3      sign-off         +26.67 ps      --        +1.52 ps    0      --                8,666 (cells)
+place-7              7bc0128     3      placement        +2.11 ps       0         --          --     --                12,853 (placed)
+cts-9                7bc0128     3      stopped          +4.97 ps       0         +10.01 ps   --     --                13,239
+place-8              27b20f7     3      placement        +2.11 ps       0         --          --     --                12,853 (placed)
+cts-10               27b20f7     3      clock tree       +4.97 ps       0         +10.01 ps   --     --                13,239
+route-10 (global)    27b20f7     3      global route     -4.13 ps       -4.1      --          --     0                 13,248
+route-10 (detailed)  27b20f7     3      detailed route   +21.72 ps      0         -27.73 ps   0      0                 13,248
+eco-7                27b20f7     3      GDS              +21.61 ps      0         -0.43 ps    0      --                13,261
+signoff-7            27b20f7     3      sign-off         +21.61 ps      --        -0.43 ps    0      --                8,684 (cells)
+eco-7 pins (trial)   94b6137     3      GDS (copy)       --             --        +0.27 ps    0      --                --
+eco-7 pins           b6c3d4a     3      GDS              +21.61 ps      0         +7.42 ps    0      --                13,261
+signoff-8            ebeac1e     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -92,10 +103,27 @@ route-9 (detailed) are those of the ECO's first timing, before any repair
 both modes. signoff-6 and the release run of release 1.1 on that build
 ended in SIGNOFF PASS.
 
+place-7 and cts-9 are the first build with ``scan_en`` free in the shift
+mode; cts-9's shift session read -3,816 ps at FF on the ``scan_en`` path to
+the ring flip-flops, and the run was stopped in detailed routing
+(``status-reset.rst``). place-8 to eco-7 are the build of the new bound from
+an empty folder; place-8 and cts-10 gave the same figures as place-7 and
+cts-9 apart from shift setup. The figures of route-10 (detailed) are those
+of the ECO's first timing, before any repair (hold at FF, func). Hold of
+eco-7 is the final one at FF in both modes, at one SRAM data pin.
+signoff-7 (``make signoff`` with ``--record`` on that build) failed only
+that hold figure and the comparison of the hand-off views, which were not
+yet renewed. eco-7 pins (trial) ran the new pin stage on a copy of eco-7's
+database with the delay cell at the pin's driver, whose hold at that pin
+(+0.27 ps) is given. eco-7 pins is the stage in the build, with the cell at
+the pin. signoff-8 (``signoff run --record`` on that build, after ``make
+signoff`` had run the own checks) ended in SIGNOFF PASS.
+
 2 Records
 =========
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
 ``mutants.rst``, ``scan-shift.rst``, ``cts.rst``, ``route.rst``,
 ``crossings.rst``, ``eco.rst``, ``signoff.rst``, ``reset-entry.rst``,
-``area-power.rst`` and ``own-checks-bad-inputs.rst`` in this folder.
+``area-power.rst``, ``own-checks-bad-inputs.rst`` and ``status-reset.rst``
+in this folder.

@@ -6,16 +6,16 @@ rcal,bench_cycles,160564
 rcal,bench_lanes,3
 rcal,bench_workload_blocks,8
 rcal,bench_workload_cycles,157860
-rcal,cell_area_um2,8666.16
-rcal,core_area_um2,23661.2
-rcal,die_area_um2,24344.1
-rcal,excepted_endpoints,7770
+rcal,cell_area_um2,8684.42
+rcal,core_area_um2,23718.8
+rcal,die_area_um2,24402.5
+rcal,excepted_endpoints,8646
 rcal,exceptions,10
-rcal,hold_slack_ns,0.001522
-rcal,max_delays_ns,2.5
+rcal,hold_slack_ns,0.007424
+rcal,max_delays_ns,12.5
 rcal,period_ns,1.01725
-rcal,power_mw,51.0931
-rcal,setup_slack_ns,0.026673
-rcal,synth_cells,62292
-rcal,timed_endpoints,22654
-rcal,wire_length_um,290140
+rcal,power_mw,51.0148
+rcal,setup_slack_ns,0.02161
+rcal,synth_cells,62550
+rcal,timed_endpoints,29679
+rcal,wire_length_um,290459

@@ -13,72 +13,78 @@ metal-only fixes.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed and filled database of run route-9 after its ECO
-(eco-6), built at commit `06f567e` from an empty build folder.
+The picture is the routed and filled database of run route-10 after its ECO
+(eco-7 and its pin stage), built at commit `b6c3d4a` from the stages of
+`27b20f7`, which ran from an empty build folder.
 `runs/units.png` shows the same placement with the cells coloured by unit
 and the spare groups in red.
 
 ## Status
 
-Release 1.1 recovers area and power without changing the function. The
-engine's 48 lag results moved from 3,072 flip-flops into a result file (a
-ninth macro), the engine keeps its products in a narrow exact format, and
-its complex MAC uses three multipliers. The synthesized netlist fell from
-82,401 to 62,292 cells (`runs/area-power.rst`, which also breaks release
-1.0 down by unit). The outline shrank to 24,344 um2 at the same 54%
-starting utilization, and the block now carries spare cells.
+Release 1.2 mends two faults of release 1.1. A status read during a long
+core reset could return cleared and uncleared counters together, because
+the status snapshot could be loaded between the core domains' reset edges;
+it is now loaded only while neither the clk_ref nor the clk_quarter reset is
+asserted, and the bench run `test=status_reset` shows the fault on the old
+RTL (5 of 120 resets) and passes on the new. The shift mode's `scan_en`
+budget of 5.0 ns was never timed, because the shift constraints held
+`scan_en` at 1; it is now free there and timed at SS and FF in sign-off and
+in `make port_timing`. Both changes came into one new layout, built from an
+empty folder, and a scripted ECO stage closed its last hold endpoint
+(`runs/status-reset.rst`).
 
-The design is **signed off** at commit `4d3c8e5`: the whole sign-off run
-signoff-6 (`make signoff` with `--record` at `1fb7aec`, on the build of
-route-9 and eco-6 from an empty folder) ended in SIGNOFF PASS, with 29
-checks passed and every own check passing. The release run at that commit,
-release 1.1, passed as well (30 checks, the record of signoff-6 compared).
-`signoff/pending` is empty. The records are `runs/area-power.rst`,
-`runs/signoff.rst` (signoff-6, the release run of 1.1) and
-`runs/README.rst` (run table), and `runs/signoff.csv` holds signoff-6's
-figures. Every figure below names the run that produced it, and the run
-table gives each run's commit. Release 1.0 (`d72b1d4`) stays as it was.
+The whole sign-off run signoff-8 (`signoff run --record` at `ebeac1e`, on
+the build of route-10, eco-7 and its pin stage, after `make signoff` had run
+every own check on that build) ended in **SIGNOFF PASS**, with 29 checks
+passed and every own check passing. The release run of release 1.2 had not
+been made when this README was written, so release 1.1 (`4d3c8e5`) is the
+latest release. The records are `runs/status-reset.rst`, `runs/signoff.rst`
+and `runs/README.rst` (run table), and `runs/signoff.csv` holds signoff-8's
+figures. The pending list (`tb/pending`) is empty. Every figure below
+names the run that produced it.
 
 ## Targets and results
 
 The following table gives each target of the specification with the
-figure of release 1.1 beside that of release 1.0. Release 1.1's figures
-come from signoff-6 and its build (route-9, eco-6), release 1.0's from
-signoff-5 and route-7 with eco-5.
+figure of release 1.2 beside that of release 1.1. Release 1.2's figures
+come from signoff-8 and its build (route-10, eco-7 and its pin stage), release
+1.1's from signoff-6 and route-9 with eco-6.
 
-| Target | Specification | Release 1.0 (signoff-5, eco-5) | Release 1.1 (signoff-6, eco-6) | State |
+| Target | Specification | Release 1.1 (signoff-6, eco-6) | Release 1.2 (signoff-8, eco-7) | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 10 of 10 | 10 of 10 | closed |
-| Gate-level bench, synthesized and final netlists | all runs pass | 20 of 20 | 20 of 20 (ten runs, three random starts and all ones each) | closed |
-| Reset entry of the ports | bounds of the specification, section 2.4 | exact | exact on every reset of the bench; `make reset_states` (78 power-up runs, 114 reset entries, 2,000 random starts) and `make reset_mutant` pass | closed |
+| Bench on RTL | all runs pass | 10 of 10 | 11 of 11, with `test=status_reset` (120 core resets, 3,784 status reads in reset) | closed |
+| Status copy through a core reset | Interface, section 3.2 | not tested; fails on 5 of 120 resets | every read in reset equals the value before it | closed |
+| Gate-level bench, synthesized and final netlists | all runs pass | 20 of 20 | 22 of 22 (eleven runs, three random starts and all ones each) | closed |
+| Reset entry of the ports | bounds of the specification, section 2.4 | exact | exact on every reset of the bench; `make reset_states` and `make reset_mutant` pass | closed |
 | Coverage | 90% lines and branches | 99.4%, 98.2% | 99.4%, 98.2% | closed |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | closed |
 | Throughput | absorb_lane_cycles at most 44,000 | 43,032 | 43,032 (14,344 cycles x 3 lanes) | closed |
 | Four-state reset check | no unknown control output | passes | passes (`make xprop`) | closed |
-| Scan shift through every chain | every chain shifts | 16 x 657 and 292 flops | 16 chains of at most 420 flops and 292 on clk_ring, spare flops off the chains (`make final_scan_check`) | closed |
-| Crossings | every crossing listed with its scheme | pass | pass | closed |
-| Cells after synthesis | about 50,000 (limit 100,000) | 82,401 | 62,292 | open: 25% above the estimate (`runs/area-power.rst`, section 6) |
-| Cells placed | -- | 85,022 | 64,743 (984 spare cells included) | -- |
-| Standard-cell area | -- | 11,566 um2 | 8,666 um2 | -- |
-| Outline | 3:2, 54% starting utilization | 208.12 x 139.32 um die (28,995 um2) | 190.62 x 127.71 um die (24,344 um2), core 1.50:1 at 54.0% | closed |
-| Setup, both modes, SS, TT and FF, extracted | slack at least 0 | +23.19 ps | +26.67 ps (func, SS, lane accumulate) | closed |
-| Hold, both modes, SS, TT and FF, extracted | slack at least 0 | +8.93 ps func FF, +8.09 ps shift FF | +1.52 ps (func and shift, FF) | closed |
-| Max slew, capacitance | 320 ps, 23.04 fF | 272.7 ps, 16.3 fF | 281.5 ps, 18.8 fF (FF) | closed |
-| Skew per domain at SS | 80 ps | clk_ref 37.4, clk_half 44.5, clk_quarter 49.0, clk_ring 6.6 ps | clk_ref 34.6, clk_half 23.0, clk_quarter 24.0, clk_ring 4.1 ps | closed |
-| Skew per domain at FF | 80 ps | 35.0, 36.9, 35.7, 4.8 ps | 35.2, 25.4, 23.9, 3.2 ps | closed |
-| Insertion delay at SS | 350 ps clk_ref, 420 ps divided | 261.4, 306.5, 290.0 ps | 264.7, 296.6, 301.3 ps | closed |
-| Insertion spread between core domains | within 60 ps at SS and FF | 45.0 ps (SS), 32.1 ps (FF) | 36.6 ps (SS), 19.2 ps (FF) | closed |
-| Sign-off clock skew (register pins, any clock) | 80 ps | 78.1 ps | 66.8 ps | closed |
-| Port budgets per group | each group within its budget | pass | pass in both modes at SS and FF (`make port_timing`) | closed |
-| Hand-off views against flat timing | no view more than 1 ps more optimistic | 36 of 36, largest pessimism 10.8 ps | 36 of 36, largest pessimism 10.6 ps (tap inputs, SS) | closed |
-| SLVT share | at most 32% | 5.5% | 5.9% | closed |
-| Power at the workload | -- | 53.31 mW | 51.09 mW (32.52 mW of it in the macros) | -- |
-| Static IR drop | 3% per rail | VSS 1.28%, VDD 0.69% | VDD 1.04% (7.3 mV), VSS 0.77% (5.4 mV) | closed |
-| DRC, LVS, antennas | no marker | 0 judged, LVS passes | 0 judged (30,769 stock markers), LVS passes, no antenna violation | closed |
-| Detailed routing | no violation | 0 | 0 after route-9; the ECO routes clean | closed |
-| CI time | about 20 minutes | 14.1 min at `259d333` | 9.0 min from a fresh clone with an empty HOME at `b91cfa6` | closed |
+| Scan shift through every chain | every chain shifts | 16 chains of at most 420 flops and 292 on clk_ring | the same (`make final_scan_check`) | closed |
+| Crossings | every crossing listed with its scheme | pass | pass, the reset entry in both modes | closed |
+| Cells after synthesis | about 50,000 (limit 100,000) | 62,292 | 62,550 | open: 25% above the estimate (`runs/area-power.rst`, section 6) |
+| Cells placed | -- | 64,743 (984 spare cells included) | 64,866 (984 spare cells included) | -- |
+| Standard-cell area | -- | 8,666 um2 | 8,684 um2 | -- |
+| Outline | 3:2, 54% starting utilization | 190.62 x 127.71 um die (24,344 um2) | 190.67 x 127.98 um die (24,402 um2), core 1.50:1 at 54% | closed |
+| Setup, both modes, SS, TT and FF, extracted | slack at least 0 | +26.67 ps | +21.61 ps (func, SS, lane accumulate) | closed |
+| Hold, both modes, SS, TT and FF, extracted | slack at least 0 | +1.52 ps (func and shift, FF) | +7.42 ps (func and shift, FF) | closed |
+| scan_en budget, shift mode | 5.0 ns at SS and FF | not timed (held at 1) | setup +3,122.8 ps (SS) and +3,496.4 ps (FF), hold +48.5 and +23.1 ps (`make port_timing`) | closed |
+| Max slew, capacitance | 320 ps, 23.04 fF | 281.5 ps, 18.8 fF | 282.1 ps, 16.5 fF (FF) | closed |
+| Skew per domain at SS | 80 ps | clk_ref 34.6, clk_half 23.0, clk_quarter 24.0, clk_ring 4.1 ps | clk_ref 43.0, clk_half 40.5, clk_quarter 22.4, clk_ring 3.8 ps | closed |
+| Skew per domain at FF | 80 ps | 35.2, 25.4, 23.9, 3.2 ps | 35.0, 26.0, 23.0, 3.5 ps | closed |
+| Insertion delay at SS | 350 ps clk_ref, 420 ps divided | 264.7, 296.6, 301.3 ps | 253.8, 282.2, 267.7 ps | closed |
+| Insertion spread between core domains | within 60 ps at SS and FF | 36.6 ps (SS), 19.2 ps (FF) | largest insertions within 28.4 ps (SS) and 16.3 ps (FF), mean insertions within 39.0 and 20.0 ps | closed |
+| Sign-off clock skew (register pins, any clock) | 80 ps | 66.8 ps | 69.1 ps | closed |
+| Port budgets per group | each group within its budget | pass | pass in both modes at SS and FF, `scan_en` included (`make port_timing`) | closed |
+| Hand-off views against flat timing | no view more than 1 ps more optimistic | 36 of 36, largest pessimism 10.6 ps | 36 of 36, largest pessimism 12.6 ps (tap inputs, SS) | closed |
+| SLVT share | at most 32% | 5.9% | 5.8% | closed |
+| Power at the workload | -- | 51.09 mW (32.52 mW in the macros) | 51.01 mW (32.52 mW in the macros) | -- |
+| Static IR drop | 3% per rail | VDD 1.04%, VSS 0.77% | VDD 0.86% (6.0 mV), VSS 0.64% (4.5 mV) | closed |
+| DRC, LVS, antennas | no marker | 0 judged (30,769 stock markers), LVS passes | 0 judged (30,609 stock markers), LVS passes, no antenna violation | closed |
+| Detailed routing | no violation | 0 | 0 after route-10; the ECO rounds and its pin stage route clean | closed |
+| CI time | about 20 minutes | 9.0 min from a fresh clone with an empty HOME at `b91cfa6` | not measured for release 1.2; the bench grew by about 9 s of simulation | open |
 
-Open items of the sign-off command stand in `signoff/pending`, which is
+Open items of the sign-off command stand in `tb/pending`, which is
 empty. Every own check was seen to fail on a bad input
 (`runs/own-checks-bad-inputs.rst`, `runs/xprop-bad-input.rst`,
 `runs/scan-shift.rst`); the model tests of the two number formats failed on
@@ -86,7 +92,7 @@ a wrong exponent and a wrong sum width before they were committed.
 
 ## Clock skew: what each figure measures
 
-The sign-off command's clock skew (`clock_skew_ns`, 66.8 ps in signoff-6)
+The sign-off command's clock skew (`clock_skew_ns`, 69.1 ps in signoff-8)
 is not the skew of one domain. It is the largest, over clocks, modes and
 corners, of the spread of register clock-pin latencies of one clock, with
 macro pins and clock gates left out, and in the shift mode clk_scan reaches
@@ -97,29 +103,43 @@ above. The result file's write clock counts in clk_half and its read clock
 in clk_quarter. The specification allows the three core trees to lie 60 ps
 apart, so clk_scan's skew is bounded by 80 + 60 ps and carries no target of
 its own. Between the core domains the command gives no figure per pair of
-clocks; the mean insertions lie within 37.7 ps at SS and 21.0 ps at FF
-(eco-6).
+clocks; the mean insertions lie within 39.0 ps at SS and 20.0 ps at FF
+(eco-7 with its pin stage).
 
 ## Known weaknesses
 
-- The cell count (62,292 synthesized) stays 25% above the plan's estimate
+- The cell count (62,550 synthesized) stays 25% above the plan's estimate
   of about 50,000 (limit 100,000). What remains is the function's own
   logic; the cuts that were weighed and not made are listed with their
   savings in `runs/area-power.rst`.
-- Power fell only from 53.31 to 51.09 mW. 32.52 mW of it is the macros'
-  Liberty power, and the three-product multiply draws slightly more than
+- Power fell only from 53.31 mW (release 1.0) to about 51 mW. 32.52 mW of
+  it is the macros' Liberty power, and the three-product multiply draws slightly more than
   the four products did (1.16 against 1.09 mW at ideal clocks on the placed
   databases). The per-unit power of release 1.0 could only be taken on a
   placed database with ideal clocks (19.93 mW against the 53.31 mW routed
   figure), so the tree's share of the saving is not known by unit.
-- Setup margin is +26.67 ps at SS (signoff-6), again on the lanes' 32-bit
+- Setup margin is +21.61 ps at SS (signoff-8), again on the lanes' 32-bit
   accumulate adders (lane 2, product to the top bits of the sum register).
   A prefix or carry-select adder would raise it within the one-cycle loop.
   Clocking the sum registers later (useful skew) was not tried in the new
   tree, so the margin it could add is not known.
-- Hold margin is +1.52 ps at FF in both modes (signoff-6), against +8.93
-  and +8.09 ps in release 1.0. It meets the target (slack at least 0 with
-  8 ps of uncertainty) with less room than before.
+- The ECO's hold rounds left one SRAM data pin at -0.43 ps in the extracted
+  database although the resizer's own view read +10.0 ps. A scripted stage
+  after the rounds (`flow/scripts/eco_hold_pins.tcl`) now puts a delay cell
+  at each load pin still under 5 ps; it added one cell here, and hold is
+  +7.42 ps at FF in both modes (signoff-8).
+- The reference model and the RTL count beat errors differently while
+  assembly waits for group 0 after an error: the model counts a further
+  non-zero beat as no error, the RTL counts each one. The specification
+  (section 3.2) reads as the RTL does. No bench run sends two such beats in a
+  row (`test=status_reset` puts a whole snapshot between its two), so the
+  difference stays open.
+- `scan_en` reaches the ring flip-flops' SE pins on clk_ring, asynchronous to
+  clk_scan. There it is bounded at one clk_scan period, and the tester must
+  hold clk_ring while `scan_en` changes (Interface, section 2); no
+  simulation checks that order.
+- The bench run `test=status_reset` takes about 9 s of the bench's 17 s, and
+  every gate-level, mutant and reset-mutant run repeats it.
 - The spare cells are not routed to anything, so no metal-only change
   through them has been tried. Their tie nets carry at most 24 inputs.
   Ten of the 24 groups sit in pairs, where a grid point moved
@@ -128,13 +148,9 @@ clocks; the mean insertions lie within 37.7 ps at SS and 21.0 ps at FF
   everything that they accept is cleared. `make reset_states` checks them
   on the flip-flops' reset edges; no bench run offers a strobe or a beat
   across a bound (`runs/reset-entry.rst`).
-- The shift hand-off SDC holds SE at 0 on the 15 clock gates, where the
-  hardware has SE at 1, because OpenSTA passes no rising edge through the
-  kit's clock gate while SE is 1. OpenSTA prints warning 1521 once for each
-  of those pins (`doc/integration.rst`, section 6).
 - The Liberty views are exact for the drivers and loads of the integration
   notes (a BUFx4_ASAP7_75t_R on every input, 10 fF on every output); other
-  drivers and loads were not measured. The tap inputs' views are 10.6 ps
+  drivers and loads were not measured. The tap inputs' views are 12.6 ps
   pessimistic at SS.
 - The finishing stage still writes its own Liberty views
   (`build/flow/views/`), which the hand-off does not use.
@@ -153,14 +169,35 @@ clocks; the mean insertions lie within 37.7 ps at SS and 21.0 ps at FF
 
 ## Releases
 
+### Release 1.2
+
+Release 1.2 is not yet made: its release run follows signoff-8. Until then
+the latest release is 1.1 (`4d3c8e5`).
+
+Release 1.2 changes, against release 1.1:
+
+| Part | Change |
+|---|---|
+| RTL | `core_config` holds the status snapshot's load off while the clk_ref reset is asserted |
+| Testbench | run `test=status_reset` and its generated case files |
+| Constraints | `scan_en` free in the shift mode, with a 10 ns bound to the ring flip-flops; the reset crossing entry covers both modes |
+| Flow | the ECO's pin stage (`flow/scripts/eco_hold_pins.tcl`); the Liberty copies with unconditional clock-gate arcs (`icg_libs.tcl`) and the hand-off writer that held SE at 0 (`handoff_sdc_write.tcl`) are gone, and stand at `4d3c8e5` with release 1.1's flow |
+| Own checks | `make port_timing` times the shift mode too, `scan_en` as a group of its own |
+| Hand-off views | rebuilt from the new layout; the shift SDC no longer holds the clock gates' SE |
+
+Open, with its figure and reason:
+
+| Item | Figure | Reason |
+|---|---|---|
+| Cell count | 62,550 | 25% above the plan's estimate of about 50,000 (limit 100,000); further cuts would change the weight timing or add a tenth macro |
+| SRAM and register-file views | typical only | the kit's fake macros; every figure that depends on them is an estimate |
+| Beat errors while waiting for group 0 | model 1, RTL 2 for two stray beats in a row | the reference model and the RTL differ, and no bench run covers the case |
+
 ### Release 1.1
 
 Release 1.1 is commit `4d3c8e5`, at which the release run (`signoff run
 signoff/rcal.toml --release -j 12`) on the build of signoff-6 ended in
-SIGNOFF PASS, with 30 checks passed. The commits after it change only
-documents and run records.
-
-The release contains:
+SIGNOFF PASS, with 30 checks passed. Release 1.1 contains:
 
 | Part | Where |
 |---|---|
@@ -172,12 +209,12 @@ The release contains:
 | Run table and records, the layout pictures, signoff-6's figures | `runs/` |
 | Sign-off configuration, locked limits, pending list (empty) | `signoff/` |
 
-Open, with its figure and reason:
-
-| Item | Figure | Reason |
-|---|---|---|
-| Cell count | 62,292 | 25% above the plan's estimate of about 50,000 (limit 100,000); further cuts would change the weight timing or add a tenth macro |
-| SRAM and register-file views | typical only | the kit's fake macros; every figure that depends on them is an estimate |
+Its cell count (62,292) and typical-only macro views stood open. Its
+status copy could mix cleared and uncleared counters during a core reset,
+and its shift constraints left the `scan_en` budget untimed; release 1.2
+mends both. To rebuild release 1.1, check out `4d3c8e5` into a folder of
+its own, link its `build/` to an empty folder and run the two commands
+below there.
 
 ### Release 1.0
 
@@ -208,6 +245,8 @@ since the detailed router and the ECO rounds depend on the machine's load.
 | route-7, eco-5, signoff-5 | 1.0 | 15 cores | 1 h 36 min | 1 h 13 min | 28 min | about 3 h 20 min |
 | rebuild of release 1.0 from a clean checkout | 1.0 | 15 cores | 2 h 40 min | 2 h 52 min (about 50 min a round) | 59 min | 6 h 31 min |
 | place-6 to eco-6, signoff-6 | 1.1 | 15 cores, shared with other runs | about 1 h (stage time, in three make calls) | 1 h 2 min | 28 min (hand-off 7 min, own checks and sign-off 21 min) | about 2 h 30 min |
+| place-8 to eco-7, signoff-7 | 1.2 | 15 cores, shared with other runs | 1 h 22 min | 1 h 11 min | 41 min | 3 h 14 min |
+| eco-7's pin stage, finishing and signoff-8's own checks | 1.2 | 15 cores, shared with other runs | -- | 26 min | 41 min (own checks 25 min, hand-off 6 min, sign-off run 15 min) | -- |
 
 ## Tools
 
@@ -229,7 +268,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`), Yosys with
 | `flow/` | synthesis settings, the project's OpenROAD stages and the hand-off rules |
 | `scripts/` | the project's own measurements: skew and insertion, SLVT share, port timing, hand-off check, integration tables, area and power by unit |
 | `handoff/` | the committed text views for the chip top: LEF, setup and hold Liberty at SS and FF, SDC per mode |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits (the pending list is `tb/pending`) |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, layout pictures and the sign-off figures |
 
@@ -272,7 +311,9 @@ SAIF trace, about 25 minutes); `runs/area-power.rst` gives the commands.
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen at commit `0904113` (`LANES` = 3). The
+The RTL of release 1.2 differs from that of release 1.1 only by the status
+snapshot's load condition (commit `d0c23c2`), which a failing bench run
+asked for. The RTL of release 1.1 is frozen at commit `0904113` (`LANES` = 3). The
 frozen netlist gives these figures at 54% starting utilization, with the
 spare cells:
 
