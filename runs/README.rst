@@ -76,6 +76,7 @@ signoff-7            27b20f7     3      sign-off         +21.61 ps      --      
 eco-7 pins (trial)   94b6137     3      GDS (copy)       --             --        +0.27 ps    0      --                --
 eco-7 pins           b6c3d4a     3      GDS              +21.61 ps      0         +7.42 ps    0      --                13,261
 signoff-8            ebeac1e     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
+release run (1.2)    0e60086     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -117,7 +118,8 @@ yet renewed. eco-7 pins (trial) ran the new pin stage on a copy of eco-7's
 database with the delay cell at the pin's driver, whose hold at that pin
 (+0.27 ps) is given. eco-7 pins is the stage in the build, with the cell at
 the pin. signoff-8 (``signoff run --record`` on that build, after ``make
-signoff`` had run the own checks) ended in SIGNOFF PASS.
+signoff`` had run the own checks) and the release run of release 1.2 on
+that build ended in SIGNOFF PASS.
 
 2 Records
 =========

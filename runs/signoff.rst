@@ -424,3 +424,56 @@ PASS, so 4d3c8e5 is release 1.1.
    PASS  gatesim      20 of 20 items passed, 379 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS rcal: 30 passed; not applicable: frozen, antenna, levels, faults
+
+signoff-7 and signoff-8
+=======================
+
+signoff-7 is ``make signoff`` with ``--record`` on the build of route-10
+and eco-7, from an empty folder with the status snapshot repair and the
+free ``scan_en`` (``runs/status-reset.rst``). Every own check passed. The
+sign-off run passed 27 checks and failed two: hold at FF in both modes at
+one SRAM data pin, and the comparison of the hand-off views, which were
+not yet committed.
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 130 s
+     fail hold/func/FF: -0.000432 ns (at least 0), u_buffer.write_data[147]$_DFFE_PP_/QN
+       to u_buffer.g_slice[2].u_sram.u_macro/wd_in[19]; 1 of 7732 endpoints miss
+   FAIL  rebuilt      0 of 7 items passed, 0 s
+
+The ECO's pin stage then added one delay cell at that pin. ``make signoff``
+ran the stage, the finishing stage and every own check again, all passing,
+and its sign-off run was stopped once the hand-off views had been built.
+With the views committed at ``ebeac1e``, signoff-8 is ``signoff run
+signoff/rcal.toml -j 12 --record``. It took 15 minutes and ended in
+**SIGNOFF PASS** with 29 checks passed. The figures beside those of
+signoff-6 are given in the following table.
+
+===========================  =============  =============
+Figure                       signoff-6      signoff-8
+===========================  =============  =============
+Cells after synthesis        62,292         62,550
+Cells placed                 64,743         64,866
+Cell area                    8,666 um2      8,684 um2
+Die                          24,344 um2     24,402 um2
+Setup slack                  +26.67 ps      +21.61 ps
+Hold slack                   +1.52 ps       +7.42 ps
+Clock skew                   66.8 ps        69.1 ps
+Power                        51.09 mW       51.01 mW
+IR drop                      1.04% (VDD)    0.86% (VDD)
+Bench runs                   10             11
+Gate-level runs              20             22
+===========================  =============  =============
+
+The release run is ``signoff run signoff/rcal.toml --release -j 12 --out
+build/signoff/release`` at commit 0e60086, which holds signoff-8's record
+and the rebuilt hand-off views. It took 17 minutes and ended in SIGNOFF
+PASS, so 0e60086 is release 1.2.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  gatesim      22 of 22 items passed, 830 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rcal: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -36,9 +36,11 @@ empty folder, and a scripted ECO stage closed its last hold endpoint
 The whole sign-off run signoff-8 (`signoff run --record` at `ebeac1e`, on
 the build of route-10, eco-7 and its pin stage, after `make signoff` had run
 every own check on that build) ended in **SIGNOFF PASS**, with 29 checks
-passed and every own check passing. The release run of release 1.2 had not
-been made when this README was written, so release 1.1 (`4d3c8e5`) is the
-latest release. The records are `runs/status-reset.rst`, `runs/signoff.rst`
+passed and every own check passing. The design is **signed off** at commit
+`0e60086`: the release run there (`signoff run signoff/rcal.toml --release
+-j 12`), on the same build, ended in SIGNOFF PASS with 30 checks passed
+(the record of signoff-8 compared), so `0e60086` is release 1.2. The
+commits after it change only documents and run records. The records are `runs/status-reset.rst`, `runs/signoff.rst`
 and `runs/README.rst` (run table), and `runs/signoff.csv` holds signoff-8's
 figures. The pending list (`tb/pending`) is empty. Every figure below
 names the run that produced it.
@@ -171,8 +173,9 @@ clocks; the mean insertions lie within 39.0 ps at SS and 20.0 ps at FF
 
 ### Release 1.2
 
-Release 1.2 is not yet made: its release run follows signoff-8. Until then
-the latest release is 1.1 (`4d3c8e5`).
+Release 1.2 is commit `0e60086`, at which the release run (`signoff run
+signoff/rcal.toml --release -j 12`) on the build of signoff-8 ended in
+SIGNOFF PASS, with 30 checks passed (`runs/signoff.rst`).
 
 Release 1.2 changes, against release 1.1:
 
