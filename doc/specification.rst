@@ -486,7 +486,7 @@ the weight port on the east, the ring, ``clk_ring``, ``ring_rst_n`` and the
 ring scan pins on the north, and ``clk_ref``, ``rst_n``, ``slot_strobe``,
 ``scan_en`` and the core scan pins on the south, in chain order.
 
-The placement of the final database of run route-9 after eco-6 is shown in
+The placement of the final database of run route-10 after eco-7 is shown in
 the following figure, with every standard cell coloured by the unit that it
 serves and the spare groups in red. The tap capture flops hold the west
 edge and the capture buffer logic lies beside its SRAMs. The lane logic and
@@ -498,7 +498,7 @@ result file and the weight pins.
 .. figure:: ../runs/units.png
    :width: 100%
 
-   Standard cells by unit, final database of route-9 after eco-6
+   Standard cells by unit, final database of route-10 after eco-7
 
 7.3 Power grid
 --------------
