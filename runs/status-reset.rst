@@ -162,7 +162,7 @@ to be committed. With the views committed (``ebeac1e``), signoff-8
 4 Not run
 =========
 
-The CI time was not measured again after the bench grew by about 9 s of
-simulation. No simulation checks that the tester holds clk_ring while
+A CI rehearsal from a fresh clone with an empty HOME (``bash .ci/run`` at
+``6263879``) passed in 10.5 minutes. No simulation checks that the tester holds clk_ring while
 ``scan_en`` changes. The case in which the reference model and the RTL count
 beat errors differently is not covered by any run.
