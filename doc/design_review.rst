@@ -83,7 +83,7 @@ R8    In the first pair of a block the oldest   minor     The oldest slot is zer
       from the model.
 
 R9    With one capture buffer and one set of    minor     The throughput figure is the absorb time    bench run test=workload (absorb
-      register files, back-to-back blocks                 from buffer full to buffer release, held    figure)
+      register files, back-to-back blocks                 from its start to buffer release, held      figure)
       leave about every 15,300 core cycles at             in ABSORB_CYCLES. The block period is
       LANES = 4, not every 10,752.                        stated apart from it (Spec 3.3, 4).
 
@@ -226,9 +226,10 @@ No.   Failing case                              Severity  Fix                   
 ====  ========================================  ========  ==========================================  ================================
 A1    The plan hung every macro clock gate on   medium    The result file's write gate is a sink of   the clock report (``make
       the clk_ref tree. For the result file               the clk_half tree and its read gate a sink  clock_report``) lists the file's
-      that would write each word on two clk_ref           of the clk_quarter tree; only the SRAM and  wclk under clk_half and its rclk
-      edges and time the engine's write path              lane-file gates move to the clk_ref tree   under clk_quarter
-      against 1017 ps instead of 2034.5 ps.               (Spec 8).
+      that would write each word on two                   of the clk_quarter tree; only the SRAM and  wclk under clk_half and its rclk
+      clk_ref edges and time the engine's                 lane-file gates move to the clk_ref tree    under clk_quarter
+      write path against 1017 ps instead of               (Spec 8).
+      2034.5 ps.
 
 A2    The outline table still gave the frozen   medium    The outline is derived again from the new   floorplan check (utilization
       netlist's figures. The new die of about             netlist after the scan swap, with the       54.0%) on the placed database
@@ -243,8 +244,8 @@ A3    The spare flip-flops were in no rule of   medium    The spare cells have t
 A4    The widths of the three-product multiply  minor     The widths are stated: 19-bit pre-sums and  model tests
       and the narrow store were not stated. A             negated b, 38-bit products, 37-bit sums,    ``test_three_product_multiply_exact``
       5-bit renormalize shift gives 0 instead             a 5-bit e and a 6-bit shift (Spec 3.4).     and
-      of -1 for w_1 = -2^16 when bitlen(M) = 33.                                                      ``test_stored_products_renormalize_exactly``
-                                                                                                      (with that case), the bench on RTL
+      of -1 for w_1 = -2^16 when bitlen(M)                                                            ``test_stored_products_renormalize_exactly``
+      = 33.                                                                                           (with that case), the bench on RTL
                                                                                                       and netlists
 
 A5    One tie cell per group would drive 88     minor     One tie cell per kind, so no tie output     sign-off electrical check

@@ -68,8 +68,10 @@ the change counts.
 
 The DFE launches a beat on a clk_half edge, which it finds from ``tap_phase``.
 The beamformer takes a weight write on a clk_quarter edge, which it finds from
-``wt_phase``. While ``rst_n`` is low, both divided clocks run at the clk_ref
-rate, so ``tap_phase`` and ``wt_phase`` are high in every cycle.
+``wt_phase``. From at the latest 16 clk_ref cycles after ``rst_n`` falls until
+the divider restarts after the reset (Specification, section 2.1), both
+divided clocks run at the clk_ref rate, so ``tap_phase`` and ``wt_phase`` are
+high in every cycle.
 
 3 Register ring
 ===============
@@ -133,11 +135,23 @@ the high half of the committed threshold. Unused bits read as 0.
 
 Status registers 0x09 to 0x10 and bits 1 to 4 of STATUS are read from the
 clk_ring copy of a status snapshot, taken in one clk_quarter cycle and
-refreshed continuously by the status handshake, about every 100 ns. A read
-therefore returns values that are consistent with each other and at most one
-refresh old. Bit 0 of STATUS is ``config_valid`` synchronized into clk_ring.
+refreshed continuously by the status handshake, every 6 to 8 clk_ring cycles.
+A read therefore returns values that are consistent with each other and that
+the core held at most 12 clk_ring cycles before the read. Bit 0 of STATUS is
+``config_valid`` synchronized into clk_ring. STATUS bit 1 is set from a kept
+block's end to the buffer's release, bit 2 from the arm to the keep or drop,
+bit 3 from the engine taking a matrix to its result, and bit 4 from the
+estimator taking a result to its last weight write, or to the end of a
+block in error.
+
 Counters in clk_quarter and clk_half are reset by ``rst_n``. The clk_ring copy
-keeps its last values through a core reset and is refreshed after it.
+keeps its last values through a core reset and is refreshed after it. A ring
+reset clears the copy, and registers 0x09 to 0x10 and bits 1 to 4 of STATUS
+read 0 until the first refresh after it.
+
+POWER_LO and POWER_HI are two reads of the copy, and near a block's end they
+can come from different blocks. To read the 32-bit sum, read POWER_HI,
+POWER_LO and POWER_HI again, and repeat if the two high halves differ.
 
 3.3 Configuration transfer
 --------------------------
@@ -148,8 +162,9 @@ idle (request low and synchronized acknowledge low), and it is then held until
 the acknowledge returns low. A write while a transfer is in flight sets a
 pending bit, and the newest values are sent when the handshake is idle again.
 The core takes the transfer register on the rising edge of its synchronized
-request, sets ``config_valid`` and raises the acknowledge. A transfer takes
-about 60 ns.
+request, sets ``config_valid`` and raises the acknowledge. A write takes
+effect in the core at most 10 clk_ring cycles after the node executes it. A
+strobe before then may take the old or the new value.
 
 The ring side starts a transfer when its reset ends, after every write to
 CONTROL, THRESHOLD_HI, CAPTURE_OFFSET or SMOOTH_SHIFT, and whenever it sees
@@ -179,7 +194,9 @@ two strobes before the capture takes the first        one arm
 read of a status register while status changes        the clk_ring copy of the last snapshot
 configuration change during a capture                 the new offset and threshold apply from the
                                                       next arm; the smoothing shift from the next
-                                                      weight update
+                                                      chain that the estimator updates, so a block
+                                                      in flight may use the old shift for its
+                                                      first chains and the new one for the rest
 ring flit while ring_rst_n or its synchronizer holds  dropped; ring_out_valid low
 the ring in reset
 tap beats, slot strobes while rst_n holds the core    ignored
@@ -188,5 +205,5 @@ tap beats, slot strobes while rst_n holds the core    ignored
 The ring node takes flits from the fourth clk_ring rising edge after
 ``ring_rst_n`` rises and drops those before the third. On the third either
 can happen. The core takes its configuration only after the ring side has
-sent it (section 3.3), so a slot strobe is first accepted about 100 ns after
-``rst_n`` rises.
+sent it (section 3.3), so a slot strobe is accepted at the latest 100 ns after
+``rst_n`` rises, or after ``ring_rst_n`` rises when that is later.

@@ -56,12 +56,15 @@ clk_ref-domain reset the divider keeps its normal rate, so the divided domains
 enter reset at their own period. It then clears the counter and holds both
 gate enables on, so the divided clocks run at the clk_ref rate, at the latest
 16 clk_ref cycles after ``rst_n`` falls, until the counter restarts in phase 0
-when the reset ends.
+on the third clk_ref edge that samples ``rst_n`` high. Both divided clocks
+rise on that edge, and clk_half next rises two and clk_quarter four clk_ref
+edges later.
 
 Two registered clk_ref flags mark the phase. ``half_edge`` is high in every
 clk_ref cycle that ends on a clk_half rising edge, and ``quarter_edge`` in
 every cycle that ends on a clk_quarter rising edge. They leave the block as
-``tap_phase`` and ``wt_phase``.
+``tap_phase`` and ``wt_phase``. Both flags are high while the gates are held
+open, through the cycle that ends on the restart edge, and low in the next.
 
 2.2 Hand-offs between clk_ref, clk_half and clk_quarter
 -------------------------------------------------------
@@ -94,10 +97,15 @@ No other signal crosses between clk_ring and the core clocks.
 ``rst_n`` resets clk_ref, clk_half and clk_quarter. ``ring_rst_n`` resets
 clk_ring. Both are active low and enter each domain through a two-stage
 synchronizer of plain flip-flops, so both assertion and release are taken on
-a clock edge of the domain and are timed. Every functional flip-flop has a
-synchronous reset. The clk_half and clk_quarter synchronizers take the clk_ref
-synchronizer's output, so the divided domains leave reset only after the
-divider has restarted, and no divided-clock period out of reset is short.
+a clock edge of the domain and are timed. Every control flip-flop has a
+synchronous reset. The data-path registers (tap input, snapshot assembly,
+buffer write, array window and lane stages, engine and estimator
+arithmetic), the status snapshot and the configuration transfer register
+have none. The last two keep their values through a reset of their own
+side, so that the other side can finish copying them. The clk_half and
+clk_quarter synchronizers take the clk_ref synchronizer's output, so the
+divided domains leave reset only after the divider has restarted, and no
+divided-clock period out of reset is short.
 
 The minimum reset lengths are given in the following table. Each covers the
 synchronizer latency of every domain that the reset clears and one edge of the
@@ -228,9 +236,18 @@ is not. Between these bounds either can happen.
 
 After the 256th snapshot the block is kept if the power sum is at least
 ``THRESHOLD`` and no beat error occurred between arming and the 256th
-snapshot. A kept block marks the buffer full and counts in ``BLOCKS_KEPT``. A
-dropped block counts in ``BLOCKS_DROPPED`` and the capture waits for the next
-strobe. In both cases the sum is stored in ``LAST_POWER``.
+snapshot. A beat error at least three clk_half cycles after the strobe's
+rising edge drops the block. One before the rising edge does not. Between
+them either can happen. A kept block marks the buffer full and counts in
+``BLOCKS_KEPT``. A dropped block counts in ``BLOCKS_DROPPED`` and the capture
+waits for the next strobe. In both cases the sum is stored in
+``LAST_POWER``.
+
+After a dropped block, a strobe can arm from 16 clk_ref cycles after the
+group-3 beat of its 256th snapshot. After a kept block whose absorb did not
+wait, it can arm from ``ABSORB_CYCLES`` + 24 clk_ref cycles after that beat,
+and it is discarded until ``ABSORB_CYCLES`` have passed. Between these bounds
+either can happen.
 
 The snapshot write crosses from clk_half to the buffer's clk_ref through a
 write register loaded once per snapshot, so each SRAM word is written exactly
@@ -278,8 +295,9 @@ needed. The accumulate loop (read data or forwarded write register, 32-bit
 complex add, write register) closes in one clk_ref cycle.
 
 The absorb time is counted in clk_ref cycles from the cycle in which the
-buffer is marked full to the cycle in which it is released, after the last
-write of the block. It is 256 x ceil(168 / ``LANES``) plus a pipeline fill of
+absorb starts, once the buffer is full and the register files are free, to
+the cycle in which the buffer is released, after the last write of the
+block. It is 256 x ceil(168 / ``LANES``) plus a pipeline fill of
 at most 32 cycles, and is stored in ``ABSORB_CYCLES``. The matrix is then
 handed to the engine, and the register files are held until the engine
 releases them. A second block can be captured meanwhile, but is absorbed only
@@ -318,8 +336,8 @@ c(a + b) - b(c + d) and c(a + b) + a(d - c), with b negated for an entry
 below the diagonal. The negated b, both pre-sums and d - c are 19-bit
 values, the three products are 38 bits and the two sums 37 bits, so no
 step wraps. Between its row and the renormalize each component c of w is
-kept as c >>> e in 18 bits, with a 5-bit e = max(0, bitlen(|c|) - 17) for
-the row, where |c| is the larger of (c >= 0 ? c : -c - 1) over the row's
+kept as c >>> e in 18 bits, with a 5-bit e = max(0, bitlen(\|c\|) - 17) for
+the row, where \|c\| is the larger of (c >= 0 ? c : -c - 1) over the row's
 two parts. The renormalize then shifts the kept value, widened by 17 bits,
 right by the 6-bit amount bitlen(M) - e (0 to 41). Since bitlen(M) is at
 least e + 17 whenever e > 0, this gives the value of step 4 in every bit.
@@ -376,18 +394,19 @@ constant input is therefore reached to within one LSB at every shift.
 
 After every block without a block error the estimator writes 16 weights, chain
 0 to chain 15, on consecutive clk_quarter cycles with ``wt_valid`` high. Chain
-0 is always written as gain 1024, angle 0 and delay 0. ``ESTIMATES`` counts
-these blocks.
+0 is always written as gain 1024, angle 0 and delay 0. Each write carries
+the chain's port value after this block's update. ``ESTIMATES`` counts these
+blocks.
 
 4 Throughput
 ============
 
-The throughput figure is the absorb time of section 3.3, 10,752 clk_ref cycles
-plus fill at ``LANES`` = 4. The block period is longer, because the capture
+The throughput figure is the absorb time of section 3.3, 14,336 clk_ref cycles
+plus fill at ``LANES`` = 3. The block period is longer, because the capture
 needs 2,048 clk_ref cycles for its 256 snapshots after the offset, and the
 engine holds the register files for about 2,200 clk_half cycles after the
-absorb. Back to back, a block leaves the weight port about every 15,000 to
-17,000 clk_ref cycles.
+absorb. Back to back, a block leaves the weight port every absorb time plus
+about 4,330 clk_ref cycles, about 18,700 at ``LANES`` = 3.
 
 5 Memories
 ==========
@@ -433,19 +452,19 @@ RTL, with the outputs tied low, and are stitched in layout.
 
 The outline is derived from the netlist after the scan swap, with the
 spare cells, at 54% starting utilization and an aspect of 3:2 with the
-long side west to east. The planned size is the synthesized netlist of
-``LANES`` = 3 with the result file, the narrow product store and the
-three-product multiply. Its figures are given in the following table.
+long side west to east. The figures of the synthesized netlist of
+``LANES`` = 3, with the result file, the narrow product store and the
+three-product multiply, are given in the following table.
 
 ==========================  ===========================================
 Item                        Value
 ==========================  ===========================================
-cells after synthesis       62,292 standard cells and 9 macros
-standard-cell area          8,330 um2 (after the scan swap, with 121 um2
+cells after synthesis       62,550 standard cells and 9 macros
+standard-cell area          8,361 um2 (after the scan swap, with 121 um2
                             of spare cells)
 macro area                  4,448 um2 (5 SRAMs, 4 register files)
-core                        188.46 x 125.55 um (23,661 um2)
-die                         190.62 x 127.71 um (24,344 um2)
+core                        188.51 x 125.82 um (23,719 um2)
+die                         190.67 x 127.98 um (24,402 um2)
 starting utilization        54.0%
 ==========================  ===========================================
 
@@ -508,7 +527,7 @@ and each macro has its own grid of M5 stripes and M8 straps joined up to M9.
 The block's supply pins are the M9 straps. Signals route on M2 to M7. The
 static IR drop on each rail must not exceed 3% with the Liberty power of the
 workload and, on top of it, 3 mW for each fakeram_256x64 and 2.5 mW for each
-fakeregfile_64x64, the result file included (22.5 mW of macro power in all).
+fakeregfile_64x64, the result file included (25.0 mW of macro power in all).
 
 7.4 Spare cells
 ---------------

@@ -173,10 +173,10 @@ figure can show it.
 B. Narrow product store
 -----------------------
 
-Each product is kept as c >>> e with e = max(0, bitlen |c| - 17), in
+Each product is kept as c >>> e with e = max(0, bitlen \|c\| - 17), in
 18-bit I and Q with a 5-bit exponent, 41 bits instead of 84. The
 renormalize shifts by the block shift less e. Since the block shift is at
-least bitlen |c|, the result is the same in every bit (specification,
+least bitlen \|c\|, the result is the same in every bit (specification,
 section 3.4). The model test ``test_stored_products_renormalize_exactly``
 checks the identity on limit values and on 1,640 random vectors of every
 width. This removes 688

@@ -12,12 +12,12 @@ repair, the change to the shift constraints, and the runs that followed.
 
 The bench run ``test=status_reset`` (commit ``3d40751``) captures block 0,
 sends two stray tap beats (``BEAT_ERRORS`` 2), reads the settled status
-registers 0x08 to 0x10 and then holds ``rst_n`` low for 320 clk_ref cycles.
-A read on every clk_ring edge while ``rst_n`` is low must return the value
-read before the fall. The fall comes 0 to 119 clk_ref edges after the status
-reads, one edge later in each of 120 rounds, which covers more than one
-status refresh (about 100 ns). After the release every register must read
-its old value or 0, never an old value after a cleared one, and all must
+registers 0x08 to 0x10 and then holds ``rst_n`` low for 320 clk_ref cycles. A
+read on every clk_ring edge while ``rst_n`` is low must return the value read
+before the fall. The fall comes 0 to 119 clk_ref edges after the status reads,
+one edge later in each of 120 rounds, which covers more than one status
+refresh (every 6 to 8 clk_ring cycles). After the release every register must
+read its old value or 0, never an old value after a cleared one, and all must
 read 0 within 2 us.
 
 On the RTL before the repair (the parent of ``d0c23c2``) the run failed on
@@ -108,17 +108,17 @@ tree gave the same figures as the stopped run apart from shift setup, so
 the tree stage repeats exactly with the new bound. The figures are given in
 the following table, beside those of release 1.1's build.
 
-=========================  ====================  ====================
-Figure                     route-9, eco-6        route-10, eco-7
-=========================  ====================  ====================
-Cells after synthesis      62,292                62,550
-Setup after placement      -0.20 ps              +2.11 ps
-Setup at global route      -0.48 ps              -4.13 ps
-Setup after detailed route +26.67 ps             +21.72 ps
-Hold before the ECO (FF)   -39.17 ps             -27.73 ps
-Final setup (SS)           +26.67 ps             +21.61 ps
-Final hold (FF)            +1.52 ps              -0.43 ps
-=========================  ====================  ====================
+==========================  ====================  ====================
+Figure                      route-9, eco-6        route-10, eco-7
+==========================  ====================  ====================
+Cells after synthesis       62,292                62,550
+Setup after placement       -0.20 ps              +2.11 ps
+Setup at global route       -0.48 ps              -4.13 ps
+Setup after detailed route  +26.67 ps             +21.72 ps
+Hold before the ECO (FF)    -39.17 ps             -27.73 ps
+Final setup (SS)            +26.67 ps             +21.61 ps
+Final hold (FF)             +1.52 ps              -0.43 ps
+==========================  ====================  ====================
 
 signoff-7 (``make signoff`` with ``--record`` on eco-7) passed every own
 check and 27 of its checks, and failed hold and the comparison of the
