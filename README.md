@@ -196,6 +196,17 @@ Open, with its figure and reason:
 | SRAM and register-file views | typical only | the kit's fake macros; every figure that depends on them is an estimate |
 | Beat errors while waiting for group 0 | model 1, RTL 2 for two stray beats in a row | the reference model and the RTL differ, and no bench run covers the case |
 
+The documents of release 1.2 carry four wrong statements that commit
+`05495c3` corrects: the macro power of the drop analysis (25.0 mW, not
+22.5), the count of M9 supply straps in the LEF (17 VDD and 18 VSS, not 19
+each), which registers have no reset, and where the absorb time starts. The
+same commit gives the outline of the delivered LEF and the current netlist
+figures, and states eleven behaviours that the documents left open (status
+refresh and age, configuration latency, block period at `LANES` = 3, STATUS
+bits, the divider's restart edge, strobe and beat-error bounds at a block's
+edges, and others). The design, the views and every figure are unchanged;
+take the documents from the newest commit.
+
 ### Release 1.1
 
 Release 1.1 is commit `4d3c8e5`, at which the release run (`signoff run
