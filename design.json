@@ -67,7 +67,8 @@
       "+test=reset_traffic",
       "+test=spacing",
       "+test=reset_entry",
-      "+test=status_reset"
+      "+test=status_reset",
+      "+test=beat_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -216,7 +216,8 @@ chains 4g to 4g+3 in beat g (``tap_grp`` = g), chain 4g+k at tap_iq
 ``tap_valid`` low may come between them. A beat whose group is not the
 expected one is a beat error: the snapshot being assembled is discarded and
 ``BEAT_ERRORS`` counts one. If the erring beat has group 0 it starts a new
-snapshot, otherwise assembly waits for the next group-0 beat. A snapshot is
+snapshot, otherwise assembly waits for the next group-0 beat, and every beat
+of another group that arrives meanwhile is a beat error too. A snapshot is
 complete when its group-3 beat arrives.
 
 The capture is armed by a slot strobe. ``slot_strobe`` is sampled on clk_ref.

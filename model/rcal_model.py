@@ -88,29 +88,21 @@ def snapshot_beats(word):
 def assemble(beats):
     """Tap beats (group, tap_iq) to complete snapshots and the beat error count.
 
-    While assembly waits for a group-0 beat after an error, beats of other
-    groups are discarded without counting further errors.
+    Every beat of a group other than the expected one counts an error. After
+    an error the expected group is 0, unless the erring beat was itself group
+    0 and starts a new snapshot.
     """
     snapshots = []
     errors = 0
     expected = 0
-    waiting = False
     word = 0
     for group, data in beats:
-        if waiting:
-            if group != 0:
-                continue
-            waiting = False
-            expected = 0
-            word = 0
         if group != expected:
             errors += 1
-            if group == 0:
-                word = data
-                expected = 1
-            else:
-                waiting = True
-            continue
+            expected = 0
+            word = 0
+            if group != 0:
+                continue
         word |= data << (80 * group)
         if group == 3:
             snapshots.append(word)

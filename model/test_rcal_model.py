@@ -57,8 +57,24 @@ def test_assembly_beat_error():
         beats += rm.snapshot_beats(word)
     beats[6] = (1, beats[6][1])
     snapshots, errors = rm.assemble(beats)
-    assert errors == 1
+    assert errors == 2
     assert snapshots == [words[0], words[2], words[3]]
+
+
+@pytest.mark.parametrize("stray, errors", [
+    ([2, 3], 2),
+    ([1, 1, 1], 3),
+    ([3, 2, 1, 3, 2], 5),
+    ([0, 1, 2, 1, 3, 3], 3),
+    ([0, 0], 2),
+    ([0, 1, 0, 0, 1], 3),
+    ([0, 1, 2], 1),
+])
+def test_assembly_stray_runs(stray, errors):
+    rng = np.random.default_rng(7)
+    word = int(rng.integers(0, 1 << 62)) << 250 | int(rng.integers(0, 1 << 62))
+    beats = [(group, 0) for group in stray] + rm.snapshot_beats(word)
+    assert rm.assemble(beats) == ([word], errors)
 
 
 def test_capture_threshold():

@@ -654,9 +654,8 @@ def run_reset_entry(run, powers):
     run.check_counters()
 
 
-# Two group-2 beats, each where group 0 is expected. The whole snapshot
-# between them ends the wait for group 0, because the model counts any run of
-# beats during that wait as one error.
+# Two group-2 beats where group 0 is expected, one on each side of a whole
+# snapshot, so each sequence counts two beat errors.
 STRAY_GROUPS = [2, 0, 1, 2, 3, 2]
 STATUS_FALLS = 120
 
@@ -676,6 +675,30 @@ def run_status_reset(run, powers):
         run.status_fall(offset)
 
 
+# Stray beats while assembly waits for group 0, and the beat errors that each
+# sequence counts. Every sequence ends on a whole snapshot or a stray beat, so
+# the next one and the block start from group 0.
+STRAY_RUNS = [
+    ([2, 3, 1, 0, 1, 2, 3], 3),
+    ([0, 1, 3, 3, 2, 1, 0, 1, 2, 3], 4),
+    ([2, 2, 0, 1, 2, 3, 1, 3, 0, 1, 2, 3], 4),
+    ([0, 2, 1, 1, 1, 1, 3, 0, 1, 2, 3], 6),
+    ([0, 1, 2, 0, 3, 2, 0, 1, 2, 3], 3),
+    ([3, 2, 1] * 5 + [3], 16),
+]
+
+
+def run_beat_errors(run, powers):
+    for groups, errors in STRAY_RUNS:
+        before = run.beat_errors
+        run.beats(groups)
+        assert run.beat_errors == before + errors
+        run.check_counters()
+    run.block(0)
+    run.wait_weights()
+    run.check_counters()
+
+
 RUNS = [
     ("workload", lambda run, powers: run_workload(run)),
     ("strobes", run_strobes),
@@ -688,6 +711,7 @@ RUNS = [
     ("spacing", run_spacing),
     ("reset_entry", run_reset_entry),
     ("status_reset", run_status_reset),
+    ("beat_errors", run_beat_errors),
 ]
 
 
