@@ -77,6 +77,7 @@ eco-7 pins (trial)   94b6137     3      GDS (copy)       --             --      
 eco-7 pins           b6c3d4a     3      GDS              +21.61 ps      0         +7.42 ps    0      --                13,261
 signoff-8            ebeac1e     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
 release run (1.2)    0e60086     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
+signoff-9            eeb3040     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -121,11 +122,16 @@ the pin. signoff-8 (``signoff run --record`` on that build, after ``make
 signoff`` had run the own checks) and the release run of release 1.2 on
 that build ended in SIGNOFF PASS.
 
+signoff-9 is ``signoff run --record`` on the same build after the model's
+beat-error rule was corrected and the bench run ``test=beat_errors`` added
+(``beat-errors.rst``). It ended in SIGNOFF PASS with every figure equal to
+signoff-8's.
+
 2 Records
 =========
 
 The records are ``synth-lanes.rst``, ``xprop-bad-input.rst``, ``place.rst``
 ``mutants.rst``, ``scan-shift.rst``, ``cts.rst``, ``route.rst``,
 ``crossings.rst``, ``eco.rst``, ``signoff.rst``, ``reset-entry.rst``,
-``area-power.rst``, ``own-checks-bad-inputs.rst`` and ``status-reset.rst``
-in this folder.
+``area-power.rst``, ``own-checks-bad-inputs.rst``, ``status-reset.rst`` and
+``beat-errors.rst`` in this folder.

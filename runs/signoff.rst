@@ -477,3 +477,13 @@ PASS, so 0e60086 is release 1.2.
    PASS  gatesim      22 of 22 items passed, 830 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS rcal: 30 passed; not applicable: frozen, antenna, levels, faults
+
+signoff-9
+=========
+
+signoff-9 is ``signoff run signoff/rcal.toml --record -j 10`` at
+``eeb3040``, on the build of signoff-8, after the reference model's
+beat-error rule was corrected and the bench run ``test=beat_errors`` was
+added (``runs/beat-errors.rst``). It took 16 minutes and ended in SIGNOFF
+PASS with 29 checks passed, among them twelve bench runs and 24 of 24
+gate-level runs. Every figure equals signoff-8's.

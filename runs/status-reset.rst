@@ -165,4 +165,5 @@ to be committed. With the views committed (``ebeac1e``), signoff-8
 A CI rehearsal from a fresh clone with an empty HOME (``bash .ci/run`` at
 ``6263879``) passed in 10.5 minutes. No simulation checks that the tester holds clk_ring while
 ``scan_en`` changes. The case in which the reference model and the RTL count
-beat errors differently is not covered by any run.
+beat errors differently was not covered by any run here. It is now, by
+``test=beat_errors`` (``beat-errors.rst``).

@@ -21,7 +21,23 @@ and the spare groups in red.
 
 ## Status
 
-Release 1.2 mends two faults of release 1.1. A status read during a long
+Release 1.3 is being made. It keeps the design of release 1.2 (RTL,
+constraints, layout and hand-off views are unchanged) and corrects what
+release 1.2 got wrong around it. The documents carried four wrong
+statements and left eleven behaviours open that a user of the block needs
+(commit `05495c3`, listed under release 1.2 below). The reference model
+counted a run of stray tap beats while assembly waits for group 0 as one
+beat error, where the specification and the RTL count each beat. The model
+now counts each, and the new bench run `test=beat_errors` covers it
+(`runs/beat-errors.rst`).
+
+The whole sign-off run signoff-9 (`signoff run --record` at `eeb3040`, on
+the build of signoff-8) ended in **SIGNOFF PASS**, with 29 checks passed,
+twelve bench runs and 24 of 24 gate-level runs, and every figure equal to
+signoff-8's. The release run of release 1.3 has not been made yet, so the
+design stays **signed off** at release 1.2, commit `0e60086`.
+
+Release 1.2 mended two faults of release 1.1. A status read during a long
 core reset could return cleared and uncleared counters together, because
 the status snapshot could be loaded between the core domains' reset edges;
 it is now loaded only while neither the clk_ref nor the clk_quarter reset is
@@ -31,18 +47,14 @@ budget of 5.0 ns was never timed, because the shift constraints held
 `scan_en` at 1; it is now free there and timed at SS and FF in sign-off and
 in `make port_timing`. Both changes came into one new layout, built from an
 empty folder, and a scripted ECO stage closed its last hold endpoint
-(`runs/status-reset.rst`).
+(`runs/status-reset.rst`). signoff-8 (`signoff run --record` at `ebeac1e`,
+after `make signoff` had run every own check on that build) and the release
+run at `0e60086` ended in SIGNOFF PASS.
 
-The whole sign-off run signoff-8 (`signoff run --record` at `ebeac1e`, on
-the build of route-10, eco-7 and its pin stage, after `make signoff` had run
-every own check on that build) ended in **SIGNOFF PASS**, with 29 checks
-passed and every own check passing. The design is **signed off** at commit
-`0e60086`: the release run there (`signoff run signoff/rcal.toml --release
--j 12`), on the same build, ended in SIGNOFF PASS with 30 checks passed
-(the record of signoff-8 compared), so `0e60086` is release 1.2. The
-commits after it change only documents and run records. The records are `runs/status-reset.rst`, `runs/signoff.rst`
-and `runs/README.rst` (run table), and `runs/signoff.csv` holds signoff-8's
-figures. The pending list (`tb/pending`) is empty. Every figure below
+The records are `runs/beat-errors.rst`, `runs/status-reset.rst`,
+`runs/signoff.rst` and `runs/README.rst` (run table), and
+`runs/signoff.csv` holds the recorded figures (the same for signoff-8 and
+signoff-9). The pending list (`tb/pending`) is empty. Every figure below
 names the run that produced it.
 
 ## Targets and results
@@ -52,11 +64,11 @@ figure of release 1.2 beside that of release 1.1. Release 1.2's figures
 come from signoff-8 and its build (route-10, eco-7 and its pin stage), release
 1.1's from signoff-6 and route-9 with eco-6.
 
-| Target | Specification | Release 1.1 (signoff-6, eco-6) | Release 1.2 (signoff-8, eco-7) | State |
+| Target | Specification | Release 1.1 (signoff-6, eco-6) | Release 1.2 (signoff-8, eco-7), the same build in signoff-9 | State |
 |---|---|---|---|---|
-| Bench on RTL | all runs pass | 10 of 10 | 11 of 11, with `test=status_reset` (120 core resets, 3,784 status reads in reset) | closed |
+| Bench on RTL | all runs pass | 10 of 10 | 11 of 11, with `test=status_reset` (120 core resets, 3,784 status reads in reset); 12 of 12 in signoff-9, with `test=beat_errors` | closed |
 | Status copy through a core reset | Interface, section 3.2 | not tested; fails on 5 of 120 resets | every read in reset equals the value before it | closed |
-| Gate-level bench, synthesized and final netlists | all runs pass | 20 of 20 | 22 of 22 (eleven runs, three random starts and all ones each) | closed |
+| Gate-level bench, synthesized and final netlists | all runs pass | 20 of 20 | 22 of 22 (eleven runs, three random starts and all ones each); 24 of 24 in signoff-9 | closed |
 | Reset entry of the ports | bounds of the specification, section 2.4 | exact | exact on every reset of the bench; `make reset_states` and `make reset_mutant` pass | closed |
 | Coverage | 90% lines and branches | 99.4%, 98.2% | 99.4%, 98.2% | closed |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | closed |
@@ -130,12 +142,6 @@ clocks; the mean insertions lie within 39.0 ps at SS and 20.0 ps at FF
   after the rounds (`flow/scripts/eco_hold_pins.tcl`) now puts a delay cell
   at each load pin still under 5 ps; it added one cell here, and hold is
   +7.42 ps at FF in both modes (signoff-8).
-- The reference model and the RTL count beat errors differently while
-  assembly waits for group 0 after an error: the model counts a further
-  non-zero beat as no error, the RTL counts each one. The specification
-  (section 3.2) reads as the RTL does. No bench run sends two such beats in a
-  row (`test=status_reset` puts a whole snapshot between its two), so the
-  difference stays open.
 - `scan_en` reaches the ring flip-flops' SE pins on clk_ring, asynchronous to
   clk_scan. There it is bounded at one clk_scan period, and the tester must
   hold clk_ring while `scan_en` changes (Interface, section 2); no
