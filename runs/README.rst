@@ -78,6 +78,7 @@ eco-7 pins           b6c3d4a     3      GDS              +21.61 ps      0       
 signoff-8            ebeac1e     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
 release run (1.2)    0e60086     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
 signoff-9            eeb3040     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
+release run (1.3)    009bc91     3      sign-off         +21.61 ps      --        +7.42 ps    0      --                8,684 (cells)
 ===================  ==========  =====  ===============  =============  ========  ==========  =====  ================  ================
 
 The hold figures of eco-2 are at FF before each round's repair; the
@@ -125,7 +126,7 @@ that build ended in SIGNOFF PASS.
 signoff-9 is ``signoff run --record`` on the same build after the model's
 beat-error rule was corrected and the bench run ``test=beat_errors`` added
 (``beat-errors.rst``). It ended in SIGNOFF PASS with every figure equal to
-signoff-8's.
+signoff-8's, and so did the release run of release 1.3 on that build.
 
 2 Records
 =========

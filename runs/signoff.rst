@@ -487,3 +487,15 @@ beat-error rule was corrected and the bench run ``test=beat_errors`` was
 added (``runs/beat-errors.rst``). It took 16 minutes and ended in SIGNOFF
 PASS with 29 checks passed, among them twelve bench runs and 24 of 24
 gate-level runs. Every figure equals signoff-8's.
+
+The release run is ``signoff run signoff/rcal.toml --release -j 12 --out
+build/signoff/release`` at commit 009bc91, which holds signoff-9's records.
+It took 14 minutes and ended in SIGNOFF PASS, so 009bc91 is release 1.3.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 105 s
+   PASS  gatesim      24 of 24 items passed, 799 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rcal: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -21,7 +21,7 @@ and the spare groups in red.
 
 ## Status
 
-Release 1.3 is being made. It keeps the design of release 1.2 (RTL,
+Release 1.3 keeps the design of release 1.2 (RTL,
 constraints, layout and hand-off views are unchanged) and corrects what
 release 1.2 got wrong around it. The documents carried four wrong
 statements and left eleven behaviours open that a user of the block needs
@@ -34,8 +34,11 @@ now counts each, and the new bench run `test=beat_errors` covers it
 The whole sign-off run signoff-9 (`signoff run --record` at `eeb3040`, on
 the build of signoff-8) ended in **SIGNOFF PASS**, with 29 checks passed,
 twelve bench runs and 24 of 24 gate-level runs, and every figure equal to
-signoff-8's. The release run of release 1.3 has not been made yet, so the
-design stays **signed off** at release 1.2, commit `0e60086`.
+signoff-8's. The design is **signed off** at commit `009bc91`: the release
+run there (`signoff run signoff/rcal.toml --release -j 12`), on the same
+build, ended in SIGNOFF PASS with 30 checks passed (the record of signoff-9
+compared, gatesim 24 of 24), so `009bc91` is release 1.3. The commits after
+it change only documents and run records.
 
 Release 1.2 mended two faults of release 1.1. A status read during a long
 core reset could return cleared and uncleared counters together, because
@@ -177,6 +180,29 @@ clocks; the mean insertions lie within 39.0 ps at SS and 20.0 ps at FF
 
 ## Releases
 
+### Release 1.3
+
+Release 1.3 is commit `009bc91`, at which the release run (`signoff run
+signoff/rcal.toml --release -j 12`) on the build of signoff-9 ended in
+SIGNOFF PASS, with 30 checks passed (`runs/signoff.rst`). Its RTL,
+constraints, flow scripts, layout and hand-off views are those of release
+1.2.
+
+Release 1.3 changes, against release 1.2:
+
+| Part | Change |
+|---|---|
+| Documents | four wrong statements corrected, the outline of the delivered LEF and the current netlist figures given, and eleven behaviours stated (`05495c3`); the specification states that every stray beat during the wait for group 0 is a beat error |
+| Reference model | counts every stray beat while assembly waits for group 0 |
+| Testbench | run `test=beat_errors` and its generated case files (twelve runs) |
+
+Open, with its figure and reason:
+
+| Item | Figure | Reason |
+|---|---|---|
+| Cell count | 62,550 | 25% above the plan's estimate of about 50,000 (limit 100,000); further cuts would change the weight timing or add a tenth macro |
+| SRAM and register-file views | typical only | the kit's fake macros; every figure that depends on them is an estimate |
+
 ### Release 1.2
 
 Release 1.2 is commit `0e60086`, at which the release run (`signoff run
@@ -210,8 +236,8 @@ same commit gives the outline of the delivered LEF and the current netlist
 figures, and states eleven behaviours that the documents left open (status
 refresh and age, configuration latency, block period at `LANES` = 3, STATUS
 bits, the divider's restart edge, strobe and beat-error bounds at a block's
-edges, and others). The design, the views and every figure are unchanged;
-take the documents from the newest commit.
+edges, and others). The design, the views and every figure are unchanged.
+Release 1.3 carries the corrected documents.
 
 ### Release 1.1
 
