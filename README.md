@@ -99,7 +99,7 @@ come from signoff-8 and its build (route-10, eco-7 and its pin stage), release
 | Static IR drop | 3% per rail | VDD 1.04%, VSS 0.77% | VDD 0.86% (6.0 mV), VSS 0.64% (4.5 mV) | closed |
 | DRC, LVS, antennas | no marker | 0 judged (30,769 stock markers), LVS passes | 0 judged (30,609 stock markers), LVS passes, no antenna violation | closed |
 | Detailed routing | no violation | 0 | 0 after route-10; the ECO rounds and its pin stage route clean | closed |
-| CI time | about 20 minutes | 9.0 min from a fresh clone with an empty HOME at `b91cfa6` | 10.5 min from a fresh clone with an empty HOME at `6263879` | closed |
+| CI time | about 20 minutes | 9.0 min from a fresh clone with an empty HOME at `b91cfa6` | 10.5 min from a fresh clone with an empty HOME at `6263879`; 9.5 min at `1651e43` (release 1.3's records) | closed |
 
 Open items of the sign-off command stand in `tb/pending`, which is
 empty. Every own check was seen to fail on a bad input
@@ -325,14 +325,14 @@ The test command, which CI runs, is
     make test
 
 It runs the model tests, the bench with coverage and mutants through the
-sign-off command, the four-state reset check, the reset-entry checks
-(`make reset_states`, `make reset_mutant`), and the flow through
-placement with the floorplan and scan check, the scan shift simulation and
-`signoff run --early` on the placed database. The function checks and the
-flow run side by side (three make jobs). A run from a fresh clone with an
-empty HOME took 10.5 minutes at `6263879` (9.0 minutes at `b91cfa6` for
-release 1.1, 14.1 minutes at `259d333` for release 1.0). `build/` holds every output and can be a link to a
-cache folder.
+sign-off command, the four-state reset check, the reset-entry checks (`make
+reset_states`, `make reset_mutant`), and the flow through placement with the
+floorplan and scan check, the scan shift simulation and `signoff run --early`
+on the placed database. The function checks and the flow run side by side
+(three make jobs). A run from a fresh clone with an empty HOME took 9.5
+minutes at `1651e43` (10.5 minutes at `6263879` for release 1.2, 9.0 minutes
+at `b91cfa6` for release 1.1, 14.1 minutes at `259d333` for release 1.0).
+`build/` holds every output and can be a link to a cache folder.
 
 Other targets: `make bench`, `make synth`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish`, `make views`
