@@ -149,6 +149,10 @@ clocks; the mean insertions lie within 39.0 ps at SS and 20.0 ps at FF
   clk_scan. There it is bounded at one clk_scan period, and the tester must
   hold clk_ring while `scan_en` changes (Interface, section 2); no
   simulation checks that order.
+- The timing bounds that the documents give for the status copy's age,
+  a configuration write's latency, the first strobe after a reset, strobe
+  arming after a block and the beat error after a strobe were derived from
+  the RTL. No bench run drives the ports at those edges.
 - The bench run `test=status_reset` takes about 9 s of the bench's 17 s, and
   every gate-level, mutant and reset-mutant run repeats it.
 - The spare cells are not routed to anything, so no metal-only change
